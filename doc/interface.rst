@@ -1,0 +1,407 @@
+Pingtung-DDC interface
+======================
+
+Pingtung-DDC (level and top module ``pingtung_ddc``) is the trigger path of
+the acquisition ASIC. It takes four real 12-bit ADC samples per ``clk`` cycle,
+tunes a band to baseband, decimates it and sends the filtered samples to the
+capture engine on a valid/ready stream. It raises ``trig_out`` when the band's
+smoothed power stays above a threshold for a minimum number of samples. You
+configure it, load the zoom coefficients and read the pretrigger record over
+APB on ``pclk``.
+
+This document gives everything that is seen at the ports and registers. The
+arithmetic of the data path is given in the specification (Pingtung-DDC
+specification, section Data path), and a sample that leaves on the stream is
+exactly the value given there.
+
+Ports
+-----
+
+Every input is sampled by a register beside its pin and every output is driven
+by one, except ``out_ready`` (see Filtered stream).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 64
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - ``clk``
+     - Core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - async
+     - Core reset, active low, held for at least four ``clk`` edges
+   * - ``adc_valid``
+     - in
+     - ``clk``
+     - The word on ``adc_data`` holds four new samples
+   * - ``adc_data[47:0]``
+     - in
+     - ``clk``
+     - Lane k in bits 12k+11 to 12k, two's complement; lane 0 is the
+       earliest sample
+   * - ``out_valid``
+     - out
+     - ``clk``
+     - A filtered sample is on ``out_i`` and ``out_q``
+   * - ``out_ready``
+     - in
+     - ``clk``
+     - The capture engine takes the sample in this cycle
+   * - ``out_i[15:0]``, ``out_q[15:0]``
+     - out
+     - ``clk``
+     - Filtered sample, two's complement
+   * - ``trig_out``
+     - out
+     - ``clk``
+     - Trigger pulse, one cycle high
+   * - ``pclk``
+     - in
+     - ``pclk``
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - async
+     - APB reset, active low, held for at least four ``pclk`` edges
+   * - ``psel``, ``penable``, ``pwrite``, ``paddr[11:0]``, ``pwdata[31:0]``
+     - in
+     - ``pclk``
+     - APB request
+   * - ``prdata[31:0]``, ``pready``, ``pslverr``
+     - out
+     - ``pclk``
+     - APB response
+   * - ``scan_en``
+     - in
+     - either
+     - Scan shift enable; 0 in functional mode
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - see Scan
+     - Scan chains 0 to 7; ``scan_out`` reads 0 in the RTL, before the
+       chains are stitched
+
+ADC input
+---------
+
+A word is taken in every ``clk`` cycle in which ``adc_valid`` is 1 while the
+data path is enabled and out of reset. Words that arrive while ``CTRL.ENABLE``
+is 0, or while the core reset is in effect, are ignored. A gap in
+``adc_valid`` changes only the timing of the output, never its values.
+
+Filtered stream
+---------------
+
+A sample moves on a rising ``clk`` edge at which ``out_valid`` and
+``out_ready`` are both 1. ``out_valid`` stays 1 and ``out_i``, ``out_q`` hold
+their value until the sample is taken.
+
+The stream holds up to two samples: the one on the port and one behind it.
+``out_ready`` acts in the cycle in which it is sampled, so a sample is never
+lost or repeated when ``out_ready`` changes. A new sample from the zoom filter
+is accepted when, in the cycle of its arrival, fewer than two samples are held
+or the sample on the port is taken. Otherwise it is dropped, ``OVERFLOW`` counts
+it and ``STATUS.STALL`` is set. ``STATUS.STALL`` is also set by any cycle in
+which ``out_valid`` is 1 and ``out_ready`` is 0.
+
+With ``out_ready`` held at 1, a sample appears on the port one cycle after it
+leaves the zoom filter's output register, and one sample leaves every D input
+words. A throughput of four ADC samples per ``clk`` cycle is sustained at
+every D.
+
+Trigger
+-------
+
+``trig_out`` is a one-cycle pulse. It rises exactly 7 ``clk`` cycles after the
+zoom filter's output register holds the sample that completed the
+qualification, which is 6 cycles after that sample first appears on the stream
+while ``out_ready`` is 1. The delay does not depend on ``out_ready``, so the
+trigger keeps its place relative to the stream only while ``out_ready`` stays
+1. ``STATUS.STALL`` tells you whether that held since the last enable.
+
+The qualification works on the smoothed power S of each output sample
+(Pingtung-DDC specification, section Envelope):
+
+1. After an enable the trigger is armed, with a run count of 0.
+2. While armed, each sample with S greater than ``ARM_LEVEL`` adds one to the
+   run count, and any other sample clears it. When the run count reaches
+   ``MIN_DURATION`` (0 counts as 1), the trigger fires on that sample, and the
+   trigger leaves the armed state with the run count cleared.
+3. After firing, the first sample with S less than ``REARM_LEVEL`` arms the
+   trigger again. That sample does not count toward the next run.
+
+Every firing gives a pulse on ``trig_out``. Only the first firing after an
+enable freezes the record.
+
+Pretrigger record
+-----------------
+
+While the data path is enabled, every zoom output sample writes one entry
+{I, Q, P} into a ring of 512 entries, starting at entry 0 after each enable.
+P is the sample's exact power I*I + Q*Q. When the trigger first fires, the
+firing sample's entry becomes the trigger entry (``TRIG_INDEX``). The record
+then takes ``POST_COUNT`` more entries and freezes. A frozen record holds the
+511 - ``POST_COUNT`` entries before the trigger entry, if that many were
+written, the trigger entry and the ``POST_COUNT`` entries after it. It stays
+frozen until the next enable. ``RECORD_COUNT`` gives the number of entries
+written since the enable, up to 512, so entries that were never written in
+this run can be told apart.
+
+Registers
+---------
+
+Addresses are byte addresses and ``paddr[1:0]`` is ignored. Every access has
+at least one wait state. A read of an unmapped address returns 0 with
+``pslverr``; a write to an unmapped or read-only address changes nothing and
+ends with ``pslverr``. Reserved bits read 0.
+
+Registers marked "clk side" are read from the ``clk`` domain through a
+handshake, and the access waits until the ``clk`` side answers (about five
+``pclk`` cycles).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 9 12 54
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5054440M
+     - [31:8] 0x505444, [7:0] MACS_PER_RAIL (M)
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [0] ``ENABLE``: the data path runs
+   * - 0x008
+     - ``STATE``
+     - RO
+     - 0
+     - [0] ``RUNNING``: the ``clk`` side sees the data path enabled;
+       [1] ``CORE_RESET``: the ``clk`` side is in reset
+   * - 0x010
+     - ``FTW``
+     - RW
+     - 0
+     - [31:0] NCO frequency word per sample
+   * - 0x014
+     - ``PHASE_OFFSET``
+     - RW
+     - 0
+     - [31:0] NCO phase of lane 0 at the first word
+   * - 0x018
+     - ``DECIM``
+     - RW
+     - 2
+     - [8:0] zoom decimation D, 2 to 256
+   * - 0x01C
+     - ``ZOOM_SHIFT``
+     - RW
+     - 0
+     - [5:0] right shift of the zoom sum
+   * - 0x020
+     - ``SMOOTH_K``
+     - RW
+     - 0
+     - [3:0] smoother fraction bits k
+   * - 0x024
+     - ``ARM_LEVEL``
+     - RW
+     - 0
+     - [31:0] arm threshold on S
+   * - 0x028
+     - ``REARM_LEVEL``
+     - RW
+     - 0
+     - [31:0] rearm threshold on S
+   * - 0x02C
+     - ``MIN_DURATION``
+     - RW
+     - 1
+     - [15:0] samples above ``ARM_LEVEL`` needed to fire
+   * - 0x030
+     - ``POST_COUNT``
+     - RW
+     - 0
+     - [8:0] record entries taken after the trigger entry
+   * - 0x040
+     - ``COEF_INDEX``
+     - RW
+     - 0
+     - [7:0] coefficient word p
+   * - 0x044
+     - ``COEF_WRITE``
+     - WO
+     - 
+     - Any write stores ``COEF_TAP`` into word ``COEF_INDEX``; reads 0
+   * - 0x048
+     - ``COEF_READ``
+     - WO
+     - 
+     - Any write loads word ``COEF_INDEX`` into ``COEF_TAP``; reads 0
+   * - 0x050 + 4a
+     - ``COEF_TAP[a]``
+     - RW
+     - none
+     - [19:0] tap of age a in the staged word, a from 0 to M - 1
+   * - 0x080
+     - ``RECORD_INDEX``
+     - RW
+     - 0
+     - [8:0] record entry
+   * - 0x084
+     - ``RECORD_IQ``
+     - RO
+     - clk side
+     - [31:16] I, [15:0] Q of entry ``RECORD_INDEX``; the read also loads
+       ``RECORD_P``
+   * - 0x088
+     - ``RECORD_P``
+     - RO
+     - none
+     - [31:0] P of the entry last read through ``RECORD_IQ``
+   * - 0x0C0
+     - ``STATUS``
+     - RO
+     - clk side
+     - [0] ``TRIGGERED``: fired since the enable; [1] ``FROZEN``;
+       [2] ``STALL``: stall or drop since the enable; [3] ``ARMED``
+   * - 0x0C4
+     - ``RECORD_COUNT``
+     - RO
+     - clk side
+     - [9:0] entries written since the enable, up to 512
+   * - 0x0C8
+     - ``TRIG_INDEX``
+     - RO
+     - clk side
+     - [8:0] record entry of the first firing since the enable
+   * - 0x0CC
+     - ``OVERFLOW``
+     - RO
+     - clk side
+     - [15:0] samples dropped since the enable, up to 65535
+
+``COEF_TAP`` and ``RECORD_P`` carry data across the clock domains and have no
+reset. Their value is undefined until you write or load them. The ``clk``
+side values of ``STATUS``, ``RECORD_COUNT``, ``TRIG_INDEX`` and ``OVERFLOW``
+clear when the data path is enabled and hold while it is disabled, so you can
+read them after you stop it.
+
+Configuration and enable
+------------------------
+
+Write the configuration registers (0x010 to 0x030) while ``CTRL.ENABLE`` is
+0, then set ``CTRL.ENABLE``. The ``clk`` side copies the configuration in
+every cycle in which it sees the data path disabled and holds its copy while
+it runs, so the registers always show the values in effect. Enabling clears
+the NCO phase, all filter history (the first outputs see zero history), the
+smoother, the trigger state, the stream, the record position and the
+``clk`` side status. Clearing ``CTRL.ENABLE`` stops the data path within
+three ``clk`` cycles and discards any sample still held in the stream.
+
+To load coefficients, write ``COEF_INDEX``, write ``COEF_TAP[0]`` to
+``COEF_TAP[M-1]`` and then ``COEF_WRITE``. To read one back, write
+``COEF_INDEX`` and ``COEF_READ`` and then read ``COEF_TAP``. Word p holds tap
+h[a*D + D - 1 - p] of the zoom filter in ``COEF_TAP[a]`` (see the
+specification, section Zoom decimator). Only words 0 to D - 1 are used.
+
+To read the record, stop the data path or wait until ``STATUS.FROZEN`` is 1.
+For each entry, write ``RECORD_INDEX``, read ``RECORD_IQ`` and then
+``RECORD_P``.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Write to a configuration register (0x010 to 0x030) while
+       ``CTRL.ENABLE`` is 1
+     - ``pslverr``; the register is unchanged. ``CTRL`` can always be
+       written.
+   * - ``DECIM`` written with a value below 2 or above 256
+     - ``pslverr``; the register is unchanged
+   * - ``COEF_WRITE`` or ``COEF_READ`` while ``CTRL.ENABLE`` is 1 or
+       ``STATE.RUNNING`` is 1
+     - ``pslverr``; the memory and ``COEF_TAP`` are unchanged
+   * - ``RECORD_IQ`` read while the record is being written (enabled and
+       not frozen)
+     - ``pslverr``, read data 0; ``RECORD_P`` is unchanged
+   * - Any clk side access while the core reset is in effect
+       (``STATE.CORE_RESET`` is 1)
+     - ``pslverr``, read data 0
+   * - ``rst_n`` asserted while a clk side access waits
+     - The access ends with ``pslverr`` and read data 0, never with wrong
+       data. A ``COEF_WRITE`` may or may not have reached the memory, so the
+       word then holds either its old or its new value.
+   * - ``presetn`` asserted while a clk side access waits
+     - The access is abandoned and the ``clk`` side returns to idle. A
+       ``COEF_WRITE`` may or may not have reached the memory.
+   * - Two APB accesses
+     - APB allows one access at a time, so there is no ordering to define.
+
+The coefficient memory is read by the data path in every cycle while it runs
+and the record memory is written at every output, which is why APB access to
+them is refused at those times.
+
+Resets
+------
+
+Each reset is asynchronous at its pin, passes through a two-flop synchronizer,
+and then resets the registers of its own domain synchronously. The counts
+below are rising edges of the domain's own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event
+     - Effect
+   * - ``rst_n`` falls
+     - ``out_valid`` and ``trig_out`` can still change at the next two edges
+       of ``clk`` and are 0 from the third. ``adc_valid`` is ignored from the
+       third edge.
+   * - ``rst_n`` rises
+     - The ``clk`` side leaves reset at the second or third edge. The first
+       ``adc_valid`` word that counts is the one sampled at the third edge
+       after the rise, if the data path is enabled.
+   * - ``presetn`` falls
+     - ``pready`` can still rise at the next two edges of ``pclk`` and is 0
+       from the third. ``CTRL.ENABLE`` clears, so the ``clk`` side stops the
+       data path a few ``clk`` cycles later.
+   * - ``presetn`` rises
+     - Accesses are decoded from ``psel`` and ``penable`` as sampled from the
+       third ``pclk`` edge after the rise. An access whose access phase
+       starts then completes normally.
+
+A reset of ``rst_n`` alone keeps the APB registers. The ``clk`` side then
+copies the configuration again, and if ``CTRL.ENABLE`` is still 1 the data
+path restarts with cleared history on the configured values. A reset of
+``presetn`` alone clears the APB registers to their reset values and so
+disables the data path. The coefficient and record memories keep their
+contents through either reset.
+
+Scan
+----
+
+Scan is full scan with the kit's clock gates. In shift mode (``scan_en`` = 1)
+the scan flops form eight chains from ``scan_in[n]`` to ``scan_out[n]``:
+chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. ASAP7's scan
+flop has only an inverted output, so a chain can invert; the length and the
+polarity of each chain are given in the integration notes. ``scan_en`` must
+be 0 in functional mode.

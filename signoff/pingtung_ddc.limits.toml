@@ -1,0 +1,92 @@
+# Pingtung-DDC: the specification's limits for the one level, pingtung_ddc
+
+kind = "block"
+kit = "asap7"
+cells = 100000                      # ceiling: twice the planned 50,000 placed cells
+
+[limits]
+ir_drop_pct = 3                     # static drop per rail
+
+[routing]
+top_layer = "M7"                    # signals on M1 to M7
+top_supply_layer = "M9"             # M8 and M9 carry the chip's supply
+
+[power]
+macro_mw.fakeregfile_128x64 = 2.0   # each delay-line bank
+macro_mw.fakeram_256x128 = 2.5      # coefficient memory
+macro_mw.fakeram_256x64 = 1.2       # each record memory
+
+# Clocks: functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Clocks: scan shift mode
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.300]
+
+# Port drivers and loads, every mode
+[[timing.port]]
+name = ["clk", "pclk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Port budgets: functional mode
+[[timing.port]]
+name = "adc_*"
+modes = ["func"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "trig_out"
+modes = ["func"]
+output_ns = [0.0, 0.490]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "prdata*", "pready", "pslverr"]
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Port budgets: scan shift mode, 30% of the shift period each way
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 30]
+output_pct = [0, 30]
+
+# Throughput and trigger position, from the workload run
+[[goal]]
+figure = "bench_adc_samples_per_cycle"
+min = 4.0
+
+[[goal]]
+figure = "bench_trigger_latency_cycles"
+max = 9
