@@ -1,0 +1,32 @@
+// Behavioral model of fakeregfile_128x64
+
+module fakeregfile_128x64 (
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  // Write the bits selected by the mask
+  always_ff @(posedge wclk) begin
+    if (wen_in) memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) rdata_out <= memory[raddr_in];
+  end
+
+  // Flag a read of the word being written, whose result is undefined
+  always @(posedge rclk) begin
+    if (ren_in && wen_in && waddr_in == raddr_in)
+      $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
+  end
+
+endmodule
