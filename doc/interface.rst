@@ -189,7 +189,8 @@ handshake, and the access waits until the ``clk`` side answers (about five
      - RO
      - 0
      - [0] ``RUNNING``: the ``clk`` side sees the data path enabled;
-       [1] ``CORE_RESET``: the ``clk`` side is in reset
+       [1] ``CORE_RESET``: the ``clk`` side is in reset, or left it less
+       than 32 ``clk`` cycles ago
    * - 0x010
      - ``FTW``
      - RW
@@ -297,7 +298,8 @@ handshake, and the access waits until the ``clk`` side answers (about five
 reset. Their value is undefined until you write or load them. The ``clk``
 side values of ``STATUS``, ``RECORD_COUNT``, ``TRIG_INDEX`` and ``OVERFLOW``
 clear when the data path is enabled and hold while it is disabled, so you can
-read them after you stop it.
+read them after you stop it. ``STATUS.ARMED`` reads 0 after a reset until
+the first enable.
 
 Configuration and enable
 ------------------------
@@ -334,7 +336,8 @@ Requests that meet
        ``CTRL.ENABLE`` is 1
      - ``pslverr``; the register is unchanged. ``CTRL`` can always be
        written.
-   * - ``DECIM`` written with a value below 2 or above 256
+   * - ``DECIM`` written with a value below 2 or above 256 (the whole
+       32-bit write data is compared)
      - ``pslverr``; the register is unchanged
    * - ``COEF_WRITE`` or ``COEF_READ`` while ``CTRL.ENABLE`` is 1 or
        ``STATE.RUNNING`` is 1
@@ -346,9 +349,11 @@ Requests that meet
        (``STATE.CORE_RESET`` is 1)
      - ``pslverr``, read data 0
    * - ``rst_n`` asserted while a clk side access waits
-     - The access ends with ``pslverr`` and read data 0, never with wrong
-       data. A ``COEF_WRITE`` may or may not have reached the memory, so the
-       word then holds either its old or its new value.
+     - The access ends with ``pslverr`` and read data 0, unless the
+       ``clk`` side answered before the reset reached it, in which case the
+       access returns that answer. It never returns wrong data. A
+       ``COEF_WRITE`` may or may not have reached the memory, so the word
+       then holds either its old or its new value.
    * - ``presetn`` asserted while a clk side access waits
      - The access is abandoned and the ``clk`` side returns to idle. A
        ``COEF_WRITE`` may or may not have reached the memory.
