@@ -65,9 +65,20 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=decim256",
+      "+test=odd_decim +seed=3",
+      "+test=ready +seed=1",
+      "+test=saturation +seed=2",
+      "+test=registers +seed=4",
+      "+test=record +seed=5",
+      "+test=smoother",
+      "+test=core_reset +seed=6",
+      "+test=apb_reset +seed=7",
+      "+test=record_reset +seed=8",
+      "+test=mixed +seed=9"
     ]
   },
   "spec": "doc/specification.rst",
@@ -79,7 +90,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/pingtung_ddc.func.sdc"
     ]

@@ -1,0 +1,64 @@
+# Flow settings
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_flavors {R RVT L LVT SL SLVT}
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeram_256x64}
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Floorplan
+set utilization 0.53
+set die_aspect 5.0
+# Core margin: a multiple of both the row height and the M4 track pitch, so macros flush with the core sit on track
+set core_margin 2.16
+set macro_halo 2.0
+set column_control 0.20
+set column_zoom 0.62
+set band_max_density 50
+
+# Macros, found by master and instance name
+set coefficient_macro {fakeram_256x128 *}
+set delay_bank_macro {fakeregfile_128x64 *}
+set record_macro {fakeram_256x64 *}
+set delay_banks 4
+set coefficient_orient R90
+set delay_bank_orient R0
+set record_orient MY
+set record_gap 4.32
+
+# Pins: edge, span along it as shares of the core (from the west or south end), layer, ports in order
+proc bits {name low high} {
+  set names {}
+  for {set bit $low} {$bit <= $high} {incr bit} { lappend names "$name\[$bit\]" }
+  return $names
+}
+set pin_groups [list \
+  [list south 0.625 0.995 M5 [concat adc_valid [bits adc_data 0 47]]] \
+  [list south 0.497 0.503 M5 {clk rst_n}] \
+  [list north 0.205 0.265 M5 [concat out_valid out_ready [bits out_i 0 15] [bits out_q 0 15]]] \
+  [list west 0.02 0.26 M4 [concat pclk presetn psel penable pwrite [bits paddr 0 11] [bits pwdata 0 31] \
+    [bits prdata 0 31] pready pslverr trig_out]] \
+  [list east 0.10 0.90 M4 [concat scan_en [bits scan_in 0 7] [bits scan_out 0 7]]]]
+
+# Routing
+set signal_layers M2-M7
+set top_signal_layer M7
+
+# Power grid
+set grid_pin_layer M9
+
+# Scan
+set scan_clocks {clk clk clk clk clk clk clk pclk}
+set scan_band 5.4
+set scan_buffer BUFx2_ASAP7_75t_R
+set synchronizer_first_stage {*sync.stage1*}
+
+# Placement
+set place_density 0.62
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}

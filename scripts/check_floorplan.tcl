@@ -1,0 +1,352 @@
+# Floorplan and scan check
+#
+# openroad -exit scripts/check_floorplan.tcl, with CHECK_DEF and CHECK_SETTINGS in the environment
+
+set failures 0
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "check $name: PASS $detail"
+  } else {
+    puts "check $name: FAIL $detail"
+    incr failures
+  }
+}
+
+proc run_checks {} {
+  global env
+  foreach name {CHECK_DEF CHECK_SETTINGS FLOW_HOME} {
+    if {![info exists env($name)]} { error "$name is not set" }
+  }
+  foreach file [list $env(CHECK_DEF) $env(CHECK_SETTINGS)] {
+    if {![file readable $file]} { error "cannot read $file" }
+  }
+  uplevel #0 [list source $env(CHECK_SETTINGS)]
+  uplevel #0 {
+    read_lef $tech_lef
+    foreach {tag vt} $vt_flavors { read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef }
+    foreach macro $macro_masters { read_lef $platform/lef/$macro.lef }
+    read_def $env(CHECK_DEF)
+  }
+  check_targets
+  check_design
+}
+
+# Targets of the specification, held against the settings
+proc check_targets {} {
+  global utilization die_aspect top_signal_layer signal_layers grid_pin_layer scan_clocks pin_groups
+  global coefficient_orient delay_bank_orient record_orient delay_banks column_control column_zoom
+  result settings_utilization [expr {abs($utilization - 0.53) < 1e-6}] "start at $utilization of the core"
+  result settings_aspect [expr {abs($die_aspect - 5.0) < 1e-6}] "die $die_aspect:1"
+  result settings_layers [expr {$top_signal_layer eq "M7" && [lindex [split $signal_layers -] 1] eq "M7"
+    && $grid_pin_layer eq "M9"}] "signals up to $top_signal_layer ($signal_layers), supply pins on $grid_pin_layer"
+  result settings_chains [expr {[llength $scan_clocks] == 8 && [lsearch -all $scan_clocks clk] eq {0 1 2 3 4 5 6}
+    && [lindex $scan_clocks 7] eq "pclk"}] "chains on $scan_clocks"
+  result settings_orientation [expr {$coefficient_orient eq "R90" && $delay_bank_orient in {R0 MY}
+    && $record_orient eq "MY"}] "coefficient $coefficient_orient, banks $delay_bank_orient, records $record_orient"
+  result settings_banks [expr {$delay_banks == 4}] "$delay_banks delay banks"
+
+  # Each interface on its edge and in its part of the edge
+  set wanted {
+    adc_* {south 0.62 1.0}
+    clk {south 0.45 0.55}
+    rst_n {south 0.45 0.55}
+    out_* {north 0.20 0.42}
+    trig_out {west 0.0 1.0}
+    p* {west 0.0 1.0}
+    scan_* {east 0.0 1.0}
+  }
+  set bad {}
+  foreach group $pin_groups {
+    lassign $group edge start end layer ports
+    foreach port $ports {
+      set matched 0
+      foreach {pattern place} $wanted {
+        if {[string match $pattern $port]} {
+          lassign $place want_edge low high
+          if {$edge ne $want_edge || $start < $low - 1e-6 || $end > $high + 1e-6} { lappend bad "$port on $edge $start-$end" }
+          set matched 1
+          break
+        }
+      }
+      if {!$matched} { lappend bad "$port has no target" }
+    }
+  }
+  if {$column_control != 0.20 || $column_zoom != 0.62} { lappend bad "columns at $column_control and $column_zoom" }
+  result settings_pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : "every interface on its edge"}]
+}
+
+proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
+
+# The placed design, held against the settings
+proc check_design {} {
+  global utilization macro_halo pin_groups top_signal_layer scan_clocks synchronizer_first_stage
+  global coefficient_orient delay_bank_orient record_orient delay_banks column_control column_zoom die_aspect
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set core_x1 [um [$core xMin]]
+  set core_y1 [um [$core yMin]]
+  set core_x2 [um [$core xMax]]
+  set core_y2 [um [$core yMax]]
+  set core_w [expr {$core_x2 - $core_x1}]
+
+  # Outline and utilization
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result aspect [expr {abs($ratio - $die_aspect) < 0.005 * $die_aspect}] [format "die %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $ratio]
+  set area 0.0
+  set macros {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set area [expr {$area + [um [$box getDX]] * [um [$box getDY]]}]
+    if {[$master isBlock]} { lappend macros $inst } else { lappend cells $inst }
+  }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set used [expr {$area / $core_area}]
+  result utilization [expr {abs($used - $utilization) <= 0.03}] [format "%.1f%% of the core, target %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+
+  # Macros: orientation, place and the side their pins face
+  set banks {}
+  set records {}
+  set coefficient {}
+  foreach inst $macros {
+    switch [[$inst getMaster] getName] {
+      fakeram_256x128 { lappend coefficient $inst }
+      fakeregfile_128x64 { lappend banks $inst }
+      fakeram_256x64 { lappend records $inst }
+    }
+  }
+  result macro_count [expr {[llength $coefficient] == 1 && [llength $banks] == $delay_banks && [llength $records] == 2}] \
+    "[llength $coefficient] coefficient, [llength $banks] bank and [llength $records] record macros"
+  set zoom_x1 [expr {$core_x1 + $column_control * $core_w}]
+  set zoom_x2 [expr {$core_x1 + $column_zoom * $core_w}]
+  foreach inst $coefficient {
+    set box [$inst getBBox]
+    set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
+    result coefficient_macro [expr {[$inst getOrient] eq $coefficient_orient && [pin_side $inst] eq "south"
+      && $core_y2 - [um [$box yMax]] < 0.5 && abs($middle - ($zoom_x1 + $zoom_x2) / 2) < 5.0}] \
+      "[$inst getOrient], pins [pin_side $inst], top [format %.2f [um [$box yMax]]] of [format %.2f $core_y2], middle [format %.1f $middle]"
+  }
+  set bank_ok 1
+  set detail {}
+  foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $banks] {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $delay_bank_orient || [um [$box yMin]] - $core_y1 > 0.5
+        || [um [$box xMin]] < $zoom_x1 || [um [$box xMax]] > $zoom_x2} { set bank_ok 0 }
+    lappend detail [format %.1f [um [$box xMin]]]
+  }
+  result delay_banks $bank_ok "$delay_bank_orient on the south edge in the zoom column at x $detail"
+  set record_ok 1
+  foreach inst $records {
+    set box [$inst getBBox]
+    if {[$inst getOrient] ne $record_orient || [pin_side $inst] ne "east" || $core_y2 - [um [$box yMax]] > 0.5
+        || [um [$box xMax]] > $zoom_x1} { set record_ok 0 }
+  }
+  result record_macros $record_ok "$record_orient in the north-west corner, pins [lmap inst $records {pin_side $inst}]"
+
+  # Keep-outs: no row within the halo of a macro, and once cells stand in rows, no cell either
+  set halo [expr {round(($macro_halo - 0.001) * [$block getDefUnits])}]
+  set row_bottoms {}
+  set rows_in 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict set row_bottoms [$box yMin] 1
+    foreach macro $macros {
+      if {[overlaps $box [$macro getBBox] $halo]} { incr rows_in }
+    }
+  }
+  set legal 1
+  foreach inst $cells {
+    if {![dict exists $row_bottoms [[$inst getBBox] yMin]]} { set legal 0; break }
+  }
+  set intruders 0
+  if {$legal} {
+    foreach inst $cells {
+      foreach macro $macros {
+        if {[overlaps [$inst getBBox] [$macro getBBox] $halo]} { incr intruders }
+      }
+    }
+  }
+  result halos [expr {!$rows_in && !$intruders}] "$rows_in rows and [expr {$legal ? "$intruders cells" : "no cells (not yet in rows)"}] within $macro_halo um of a macro"
+
+  # Pins: edge, span, layer and order
+  set bad {}
+  set listed {}
+  foreach group $pin_groups {
+    lassign $group edge start end layer ports
+    set previous -1e9
+    foreach port $ports {
+      lappend listed $port
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} { lappend bad "$port missing"; continue }
+      set pin [lindex [$bterm getBPins] 0]
+      set box [lindex [$pin getBoxes] 0]
+      set x [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+      switch $edge {
+        south { set on [expr {[$box yMin] == [$die yMin]}]; set along [expr {($x - $core_x1) / $core_w}] }
+        north { set on [expr {[$box yMax] == [$die yMax]}]; set along [expr {($x - $core_x1) / $core_w}] }
+        west { set on [expr {[$box xMin] == [$die xMin]}]; set along [expr {($y - $core_y1) / ($core_y2 - $core_y1)}] }
+        east { set on [expr {[$box xMax] == [$die xMax]}]; set along [expr {($y - $core_y1) / ($core_y2 - $core_y1)}] }
+      }
+      if {!$on} { lappend bad "$port not on the $edge edge" }
+      if {$along < $start - 0.002 || $along > $end + 0.002} { lappend bad "$port at [format %.3f $along] outside $start-$end" }
+      if {[[$box getTechLayer] getName] ne $layer} { lappend bad "$port on [[$box getTechLayer] getName]" }
+      if {$along <= $previous} { lappend bad "$port out of order" }
+      set previous $along
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $listed} { lappend bad "[$bterm getName] in no group" }
+  }
+  result pins [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : "[llength $listed] pins on their edges in order"}]
+
+  # Routing layers: nothing of a signal above the top signal layer
+  set top_level [[[[ord::get_db] getTech] findLayer $top_signal_layer] getRoutingLevel]
+  set high 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $top_level} { incr high }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { incr high }
+    }
+  }
+  result layers [expr {!$high}] "$high pin or wire shapes of signals above $top_signal_layer"
+
+  check_chains $block
+}
+
+# Whether box a comes within the margin of box b
+proc overlaps {a b margin} {
+  return [expr {[$a xMin] < [$b xMax] + $margin && [$a xMax] > [$b xMin] - $margin
+    && [$a yMin] < [$b yMax] + $margin && [$a yMax] > [$b yMin] - $margin}]
+}
+
+# The side of a macro that its signal pins face
+proc pin_side {inst} {
+  set box [$inst getBBox]
+  set sides {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set gaps [list west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}] \
+      south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}]]
+    set nearest [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+    dict incr sides $nearest
+  }
+  if {[dict size $sides] != 1} { return "mixed ($sides)" }
+  return [lindex [dict keys $sides] 0]
+}
+
+# Cells whose input pin of this name a net drives
+proc net_readers {net pin} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq $pin} { lappend found [$iterm getInst] }
+  }
+  return $found
+}
+
+# The next links of a chain from a net, each with the inverters passed: scan flops and the scan output
+proc chain_next {net output depth} {
+  set found [lmap inst [net_readers $net SI] { list $inst 0 }]
+  if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $output] >= 0} { lappend found [list $output 0] }
+  if {$depth > 0} {
+    foreach inst [net_readers $net A] {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+        foreach link [chain_next [[$inst findITerm Y] getNet] $output [expr {$depth - 1}]] {
+          lassign $link next inversions
+          lappend found [list $next [expr {$inversions + ($kind eq "INV")}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match ICG* $master]} { set next [[$inst findITerm CLK] getNet] }
+      if {[regexp {^(BUF|HB)} $master]} { set next [[$inst findITerm A] getNet] }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# Scan chains: each from its input to its output, on one clock, balanced, not ending on a synchronizer
+proc check_chains {block} {
+  global scan_clocks synchronizer_first_stage
+  set on_chain {}
+  set lengths {}
+  set bad {}
+  for {set chain 0} {$chain < [llength $scan_clocks]} {incr chain} {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set output "scan_out\[$chain\]"
+    set inversions 0
+    set length 0
+    set last ""
+    while {1} {
+      set next [chain_next $net $output 8]
+      if {[llength $next] != 1} {
+        lappend bad "chain $chain has [llength $next] links after [expr {$last eq {} ? {its input} : [$last getName]}]"
+        break
+      }
+      lassign [lindex $next 0] flop passed
+      incr inversions $passed
+      if {$flop eq $output} break
+      incr inversions
+      if {[dict exists $on_chain [$flop getName]]} { lappend bad "chain $chain loops at [$flop getName]"; break }
+      dict set on_chain [$flop getName] $chain
+      set clock [clock_port [[$flop findITerm CLK] getNet]]
+      if {$clock ne [lindex $scan_clocks $chain]} { lappend bad "chain $chain takes [$flop getName] on '$clock'" }
+      incr length
+      set last $flop
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {$last ne "" && [string match $synchronizer_first_stage [$last getName]]} { lappend bad "chain $chain ends on [$last getName]" }
+    lappend lengths $length
+    lappend polarities [expr {$inversions % 2 ? "inverted" : "true"}]
+  }
+  set flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr flops
+      if {![dict exists $on_chain [$inst getName]]} { lappend bad "[$inst getName] on no chain" }
+    }
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} { lappend bad "[$inst getName] is no scan flop" }
+  }
+  set core_lengths [lrange $lengths 0 6]
+  if {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} { lappend bad "clk chains unbalanced" }
+  result scan_chains [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : "lengths $lengths, outputs $polarities, $flops scan flops"}]
+}
+
+if {[catch run_checks message]} {
+  puts "check run: FAIL $message"
+  puts "FAIL: the check could not run"
+  exit 1
+}
+if {$failures} {
+  puts "FAIL: $failures checks missed"
+  exit 1
+}
+puts "PASS: floorplan and scan targets met"
+exit 0
