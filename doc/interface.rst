@@ -287,7 +287,8 @@ handshake, and the access waits until the ``clk`` side answers (about five
      - ``TRIG_INDEX``
      - RO
      - clk side
-     - [8:0] record entry of the first firing since the enable
+     - [8:0] record entry of the first firing since the enable; 0 until
+       then
    * - 0x0CC
      - ``OVERFLOW``
      - RO
