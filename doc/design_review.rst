@@ -1,0 +1,129 @@
+Pingtung-DDC design review
+==========================
+
+The plan was reviewed once before design work, against the requirements and
+the plan alone. Each finding below gives the failing case, its severity, the
+fix that the design carries, and the test or run that covers it. A row whose
+last column says "open" is not covered yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 30 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A smoother ``S += (P - S) >> k`` on a 32-bit S stalls up to 2^(k-1)
+       from P, so after a burst the trigger never rearms and a steady level
+       just above the arm threshold never fires.
+     - serious
+     - ``A += P - (A >> k)`` with k fraction bits, and ``S = A >> k``
+       compared with the thresholds.
+     - bench run ``smoother`` at k = 0, 12 and 15
+   * - R2
+     - The smoother as subtract, shift and add in series needs about 934 ps
+       at SS against 889 ps.
+     - serious
+     - One carry-save three-input add and one adder, with k decoded from a
+       static register.
+     - setup slack at SS on the smoother registers, in runs/
+   * - R3
+     - With ``out_ready`` through a port register, a sample is lost when
+       ready falls and sent twice when it rises.
+     - serious
+     - ``out_ready`` drives the stream's load enable and skid read directly.
+     - bench run ``random_ready``; port budget in sign-off
+   * - R4
+     - The throughput figure ``4*D*N/((N - 1)*D)`` reads 4.04 on a perfect
+       run and 4.0 with one output lost.
+     - serious
+     - ``4*D*(N - 1)/(t_last - t_first)`` at D = 2, and the run fails unless
+       no zoom input sample is lost.
+     - bench run ``workload``, seen to fail with one output dropped
+   * - R5
+     - Synchronous reset behind clock gates leaves configuration X without
+       an APB write, and a mid-traffic ``rst_n`` leaves the stream, smoother
+       and run count as they were.
+     - serious
+     - Every gate enable includes the synchronized reset; resets held for
+       four edges; state also cleared on enable.
+     - four-state simulation after reset; bench runs ``core_reset`` and
+       ``apb_reset``
+   * - R6
+     - ``rst_n`` alone resets the shadows to defaults while APB shows the
+       old values and the enable stays 1, so the path fires at once.
+     - serious
+     - Shadows load whenever the ``clk`` side's synchronized enable is 0,
+       including after ``rst_n``; configuration writes refused while enabled.
+     - bench run ``core_reset``
+   * - R7
+     - ``rst_n`` clears a record read's holding register before ``pclk``
+       samples it, and the read returns 0 with no error.
+     - serious
+     - Crossing data registers have no reset and are valid only under
+       their handshake bit.
+     - bench run ``record_reset``
+   * - R8
+     - A registered combining chain across the MACs takes M - 1 cycles, and
+       at D = 2 the next block overwrites the partials.
+     - serious
+     - All M partials enter a pipelined adder tree in the same cycle.
+     - bench runs ``workload`` (D = 2) and ``odd_decim`` (D = 3)
+   * - R9
+     - Port-register skew planned against the port registers' own mean
+       fails against the mean over all ``clk`` registers.
+     - serious
+     - Balance the whole tree; no useful skew on port registers.
+     - open: clock tree and sign-off check clocks
+   * - R10
+     - The band between the coefficient macro and the banks holds 864 um2,
+       against 1,300 to 1,600 um2 of MACs.
+     - serious
+     - MACs in the south band beside their banks; the middle band holds
+       register rows and the broadcast wiring under a density cap.
+     - floorplan script and the placed density in runs/
+   * - R11
+     - After a reset ends, ``out_valid``, ``trig_out`` and ``pready`` can
+       move for two more edges.
+     - minor
+     - The interface document gives the edge counts; accesses decode from
+       ``psel`` and ``penable``.
+     - bench runs ``core_reset`` and ``apb_reset`` (access in the first
+       cycle after each reset)
+   * - R12
+     - 4 KB of APB space cannot map the coefficient memory and the record,
+       and the coefficient macro has no write mask.
+     - minor
+     - Address and data windows; coefficient words built in staging
+       registers.
+     - bench run ``coef``
+   * - R13
+     - A trigger soon after an enable leaves record entries unwritten.
+     - minor
+     - ``RECORD_COUNT`` of entries written since the enable.
+     - bench run ``record``
+   * - R14
+     - Halfband 2 at 23 taps gives 54 dB at 0.375 of the output rate.
+       Recomputed here, the plan's fix also misses: 23 taps give 59.5 dB at
+       0.36, not 61.
+     - minor
+     - Passband edge at 0.355 of the output rate (399 MHz), which gives
+       about 61.5 dB with 23 taps. The zoom filter passes at most 0.25, so
+       nothing is lost.
+     - ``scripts/design_halfbands.py --check`` in CI
+   * - R15
+     - A stall on ``out_ready`` moves the triggered sample's place in the
+       stream.
+     - minor
+     - The place holds only while ``out_ready`` is 1; ``STATUS.STALL`` is
+       sticky since the enable.
+     - bench run ``random_ready`` reads the bit
+   * - R16
+     - The macros need 50 ps of hold at FF from a typical-only view, so
+       800 to 1,600 hold buffers at their pins.
+     - minor
+     - Room kept beside the macro pins and counted in the cell budget.
+     - open: hold slack at FF in sign-off
