@@ -116,7 +116,7 @@ check-floorplan: $(CHECK_DEF)
 # Equivalence of the last netlist of the flow with the RTL
 EQ_STAGE ?= place_detail
 equivalence: $(BUILD)/$(EQ_STAGE).odb
-	$(call run_logged,equivalence,EQ_STAGE=$(EQ_STAGE) $(EQ_RUN) $(DESIGN) $(BUILD))
+	$(call run_logged,equivalence,env EQ_STAGE=$(EQ_STAGE) $(EQ_RUN) $(DESIGN) $(BUILD))
 	@tail -1 $(LOGS)/equivalence.log
 
 # Synthesis through global placement and scan stitching, with the floorplan and constraint checks
