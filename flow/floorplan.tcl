@@ -111,8 +111,10 @@ set bank_w [to_um [[[ord::get_db] findMaster $master] getWidth]]
 set bank_h [to_um [[[ord::get_db] findMaster $master] getHeight]]
 set pitch [expr {($zoom_x2 - $zoom_x1) / [llength $banks]}]
 set index 0
+# Put each bank's west edge on an odd multiple of 0.216 um, half an M5 track off: on-track banks left their pin
+# accesses touching the macro's obstruction
 foreach bank $banks {
-  set x [snap [expr {$zoom_x1 + ($index + 0.5) * $pitch - $bank_w / 2}] 0.216]
+  set x [snap [expr {$zoom_x1 + ($index + 0.5) * $pitch - $bank_w / 2}] 0.432 0.216]
   set y [expr {ceil(($core_y1 - 1e-9) / 0.048) * 0.048}]
   place_macro -macro_name $bank -location [list $x $y] -orientation $delay_bank_orient -exact
   incr index

@@ -1,0 +1,126 @@
+# Clock tree, routing, ECO and GDS stages
+
+BACKEND_DIR ?= build/backend
+PLACED_DB ?= $(FLOW_BUILD)/place_detail.odb
+SCAN_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+BACKEND_COMMON ?= flow/common.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+# Threads and time limits; pass THREADS=4 while other runs share the machine
+BACKEND_THREADS ?= $(THREADS)
+BACKEND_TIMEOUT ?= 4h
+
+# Kit files for the GDS
+BACKEND_FLAVORS ?= R L SL
+BACKEND_MACROS ?= fakeram_256x128 fakeregfile_128x64 fakeram_256x64
+BACKEND_LEFS ?= $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,$(BACKEND_FLAVORS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(foreach macro,$(BACKEND_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+BACKEND_GDS ?= $(foreach tag,$(BACKEND_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+# Write a stamp that changes only with the content of its inputs
+# A stage depends on its stamp, so it runs again only when the content of a
+# script, a database or a setting changes. $(1): files, $(2): settings
+define backend_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+# Run one layout script with its log, and show its summary lines
+# The old output is removed first, so that a failed run leaves none behind.
+# $(1): script, $(2): input database, $(3): output database, $(4): log name, $(5): more settings
+define backend_run
+	@mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	@$(if $(3),rm -f $(3),true)
+	@echo "backend: $(4), log in $(BACKEND_DIR)/logs/$(4).log"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) REPORT_DIR=$(BACKEND_DIR)/reports ROUTE_THREADS=$(BACKEND_THREADS) $(5) \
+	  timeout $(BACKEND_TIMEOUT) $(PNR_RUN) $(1) > $(BACKEND_DIR)/logs/$(4).log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/logs/$(4).log; echo "backend: $(4) failed"; exit 1; }
+	@grep -E "^[a-z_]+: " $(BACKEND_DIR)/logs/$(4).log | grep -v "^flow: read" || true
+endef
+
+.PHONY: backend-force cts groute route eco gds backend-checks \
+  clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
+
+# Clock tree
+$(BACKEND_DIR)/cts.stamp: $(PLACED_DB) backend-force
+	$(call backend_stamp,flow/cts.tcl $(PLACED_DB) $(BACKEND_COMMON))
+
+$(BACKEND_DIR)/cts.odb: $(BACKEND_DIR)/cts.stamp
+	$(call backend_run,flow/cts.tcl,$(PLACED_DB),$@,cts)
+
+cts: $(BACKEND_DIR)/cts.odb
+
+# Global route, repair and the gate ahead of detailed routing
+$(BACKEND_DIR)/groute.stamp: $(BACKEND_DIR)/cts.odb backend-force
+	$(call backend_stamp,flow/route.tcl $(BACKEND_DIR)/cts.odb $(BACKEND_COMMON))
+
+$(BACKEND_DIR)/groute.odb: $(BACKEND_DIR)/groute.stamp
+	$(call backend_run,flow/route.tcl,$(BACKEND_DIR)/cts.odb,$@,groute,ROUTE_STEP=global)
+
+groute: $(BACKEND_DIR)/groute.odb
+
+# Detailed route and fill
+$(BACKEND_DIR)/route.stamp: $(BACKEND_DIR)/groute.odb backend-force
+	$(call backend_stamp,flow/route.tcl $(BACKEND_DIR)/groute.odb $(BACKEND_COMMON),$(BACKEND_THREADS))
+
+$(BACKEND_DIR)/route.odb: $(BACKEND_DIR)/route.stamp
+	$(call backend_run,flow/route.tcl,$(BACKEND_DIR)/groute.odb,$@,route,ROUTE_STEP=detail)
+
+route: $(BACKEND_DIR)/route.odb
+
+# Repair on the routed design
+$(BACKEND_DIR)/eco.stamp: $(BACKEND_DIR)/route.odb backend-force
+	$(call backend_stamp,flow/eco.tcl $(BACKEND_DIR)/route.odb $(BACKEND_COMMON),$(BACKEND_THREADS))
+
+$(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
+	$(call backend_run,flow/eco.tcl,$(BACKEND_DIR)/route.odb,$@,eco)
+
+eco: $(BACKEND_DIR)/eco.odb
+
+# Stream the final layout
+$(BACKEND_DIR)/gds.stamp: $(BACKEND_DIR)/eco.odb backend-force
+	$(call backend_stamp,scripts/merge_gds.py $(BACKEND_DIR)/eco.def $(BACKEND_LEFS) $(BACKEND_GDS))
+
+$(BACKEND_DIR)/$(FLOW_TOP).gds: $(BACKEND_DIR)/gds.stamp
+	@echo "backend: gds, log in $(BACKEND_DIR)/logs/gds.log"
+	@timeout 30m $(PYTHON_EXE) scripts/merge_gds.py --def $(BACKEND_DIR)/eco.def --top $(FLOW_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --gds ,$(BACKEND_GDS)) \
+	  --black-box 'fake(ram|regfile)_.*' --out $@ > $(BACKEND_DIR)/logs/gds.log 2>&1 \
+	  || { tail -20 $(BACKEND_DIR)/logs/gds.log; echo "backend: gds failed"; exit 1; }
+	@grep "^merge_gds:" $(BACKEND_DIR)/logs/gds.log
+
+gds: $(BACKEND_DIR)/$(FLOW_TOP).gds
+
+# Checks on the tree, the placed design and the final layout
+clock-report: $(BACKEND_DIR)/cts.odb
+	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_cts,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_cts.txt)
+
+clock-report-final: $(BACKEND_DIR)/eco.odb
+	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_final,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_final.txt CLOCK_REPORT_PARASITICS=extract)
+
+# The specification's starting utilization is 53%, held here to within 3 points
+utilization: $(PLACED_DB)
+	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization,UTILIZATION_MIN=50 UTILIZATION_MAX=56)
+
+utilization-final: $(BACKEND_DIR)/eco.odb
+	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization_final)
+
+vt-mix: $(BACKEND_DIR)/eco.odb
+	$(call backend_run,scripts/measure_vt_mix.tcl,$<,,vt_mix)
+
+leakage: $(BACKEND_DIR)/eco.odb
+	$(call backend_run,scripts/measure_leakage.tcl,$<,,leakage)
+
+scan-shift-sim: $(BACKEND_DIR)/eco.odb
+	@mkdir -p $(BACKEND_DIR)/logs
+	@echo "backend: scan shift simulation, log in $(BACKEND_DIR)/logs/scan_shift_sim.log"
+	@timeout 30m scripts/scan_shift_sim.sh $(BACKEND_DIR)/eco.v $(SCAN_CHAINS) $(FLOW_TOP) $(BACKEND_DIR)/scan_sim \
+	  > $(BACKEND_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(BACKEND_DIR)/logs/scan_shift_sim.log; exit 1; }
+	@grep "^scan_shift_sim:" $(BACKEND_DIR)/logs/scan_shift_sim.log
+
+backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
+
+backend-force:

@@ -1,0 +1,148 @@
+# Routing
+
+source [file join [file dirname [info script]] common.tcl]
+
+# Read the clocked design at both corners
+define_corners slow fast
+foreach corner {slow fast} code {SS FF} {
+  foreach {tag vt} $vt_flavors {
+    foreach file [list INVBUF_${vt}_${code}_nldm_220122.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+      AO_${vt}_${code}_nldm_211120.lib.gz OA_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$file
+    }
+  }
+  foreach macro $macro_masters { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
+}
+read_db $::env(STAGE_INPUT)
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $repair_dont_use
+set_thread_count $::env(ROUTE_THREADS)
+
+# List the fill and decap cells of every flavor
+set fill_cells {}
+foreach {tag vt} $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
+}
+
+# Keep signals on M2 to M7
+# M1 holds only the cells' pins and rails, and M8 and M9 carry the chip's
+# supply. Clock trunks stay on M5 and above, as the tree was priced.
+set_routing_layers -signal $signal_layers -clock M5-M7
+
+# Hold back a quarter of M2 to M4 for the detailed router
+# Those layers reach the cells' pins. M5 to M7 reach none, so a tenth is held
+# back there: a flat 0.25 left 89 tracks of overflow on M6 in the middle band,
+# and 0.15 on M5 to M7 still left 2.
+set_global_routing_layer_adjustment M2-M4 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+
+proc report_slack {step} {
+  foreach corner {slow fast} {
+    puts [format "route: %s %s worst setup slack %.1f ps, tns %.1f ps, hold slack %.1f ps" $step $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+}
+
+# Sum the overflow that the router lists in its congestion report
+# The router accepts overflow where the tracks that the layer adjustment holds
+# back are still free, so its own error cannot serve as the gate.
+proc overflow {report} {
+  set total 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    foreach {match value} [regexp -all -inline {congestion:(\d+)} [read $handle]] { incr total $value }
+    close $handle
+  }
+  return $total
+}
+
+proc stop_on_overflow {report step} {
+  set tracks [overflow $report]
+  puts "route: $step overflow $tracks tracks"
+  if {$tracks > 0} {
+    write_db [file rootname $::env(STAGE_OUTPUT)]_held.odb
+    error "route: global route overflows by $tracks tracks after $step, see $report"
+  }
+}
+
+if {$::env(ROUTE_STEP) eq "global"} {
+
+  # Route globally, stopping on any overflow
+  set report $::env(REPORT_DIR)/congestion.rpt
+  file delete -force $report
+  global_route -verbose \
+    -allow_congestion \
+    -congestion_iterations 100 \
+    -congestion_report_file $report
+  stop_on_overflow $report "global route"
+
+  # Repair the last misses on the global routes
+  estimate_parasitics -global_routing
+  report_slack "before repair"
+  set report $::env(REPORT_DIR)/congestion_repair.rpt
+  file delete -force $report
+  global_route -start_incremental
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report
+  stop_on_overflow $report "repair"
+  estimate_parasitics -global_routing
+  report_slack "after repair"
+
+  # Stop ahead of detailed routing on a setup miss over 5% of the period
+  # The held design is kept under another name, so that make does not go on.
+  set period [get_property [get_clocks clk] period]
+  set worst [worst_slack -max]
+  if {$worst < -0.05 * $period} {
+    write_db [file rootname $::env(STAGE_OUTPUT)]_held.odb
+    error [format "route: setup misses by %.1f ps, over 5%% of the %.0f ps period" [expr {-$worst}] $period]
+  }
+  write_db $::env(STAGE_OUTPUT)
+
+} else {
+
+  # Route in detail
+  detailed_route \
+    -bottom_routing_layer M1 \
+    -top_routing_layer $top_signal_layer \
+    -output_drc $::env(REPORT_DIR)/route_drc.rpt \
+    -droute_end_iter 64 \
+    -verbose 1
+
+  # Fill the rows
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+
+  # Count what the checker still finds
+  drt::check_drc -output_file $::env(REPORT_DIR)/final_drc.rpt
+  set violations 0
+  if {[file exists $::env(REPORT_DIR)/final_drc.rpt]} {
+    set handle [open $::env(REPORT_DIR)/final_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+  }
+  puts "route: $violations violations after fill"
+
+  write_db $::env(STAGE_OUTPUT)
+  write_def [file rootname $::env(STAGE_OUTPUT)].def
+  write_verilog [file rootname $::env(STAGE_OUTPUT)].v
+  write_verilog -include_pwr_gnd [file rootname $::env(STAGE_OUTPUT)]_power.v
+
+  # Time the extracted wires
+  # Extraction refuses a layout with shorts, so the global routes stand in.
+  if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "route: no extraction ($message), timing on the global routes"
+    estimate_parasitics -global_routing
+    report_slack "global routes"
+  } else {
+    write_spef [file rootname $::env(STAGE_OUTPUT)].spef
+    read_spef [file rootname $::env(STAGE_OUTPUT)].spef
+    report_slack "extracted"
+  }
+}
