@@ -157,6 +157,9 @@ package pingtung_ddc_model_pkg;
     int saturations[4][2];
     int mixer_extremes;
 
+    // Halfband 1 sums less than 8 above a rounding half, per rail and output of the word
+    int rounding_edges[2][2];
+
     function new(int macs_per_rail);
       macs = macs_per_rail;
       for (int address = 0; address < 256; address++) table_value[address] = sine_table(address);
@@ -175,6 +178,7 @@ package pingtung_ddc_model_pkg;
       cfg.min_duration = 1;
       cfg.post_count = 0;
       foreach (saturations[stage, sign]) saturations[stage][sign] = 0;
+      foreach (rounding_edges[rail, output_index]) rounding_edges[rail][output_index] = 0;
       mixer_extremes = 0;
       start();
     endfunction
@@ -266,10 +270,11 @@ package pingtung_ddc_model_pkg;
       mixed_q = saturate16(product_q);
     endfunction
 
-    function longint halfband1(longint history[16], int newest);
+    function longint halfband1(longint history[16], int newest, int rail);
       longint sum;
       sum = 0;
       for (int j = 0; j < H1_TAPS; j++) sum += longint'($signed(H1[j])) * history[newest + j];
+      if (((sum + (64'sd1 <<< 16)) & ((64'sd1 <<< 17) - 1)) < 8) rounding_edges[rail][newest == 0]++;
       return round_shift(sum, 17);
     endfunction
 
@@ -312,16 +317,16 @@ package pingtung_ddc_model_pkg;
         half_i[index] = half_i[index - 2];
         half_q[index] = half_q[index - 2];
       end
-      sum = halfband1(mixer_i, 2);
+      sum = halfband1(mixer_i, 2, 0);
       count_saturation(1, sum);
       half_i[1] = saturate16(sum);
-      sum = halfband1(mixer_q, 2);
+      sum = halfband1(mixer_q, 2, 1);
       count_saturation(1, sum);
       half_q[1] = saturate16(sum);
-      sum = halfband1(mixer_i, 0);
+      sum = halfband1(mixer_i, 0, 0);
       count_saturation(1, sum);
       half_i[0] = saturate16(sum);
-      sum = halfband1(mixer_q, 0);
+      sum = halfband1(mixer_q, 0, 1);
       count_saturation(1, sum);
       half_q[0] = saturate16(sum);
 

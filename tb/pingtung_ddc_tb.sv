@@ -694,6 +694,64 @@ class pingtung_ddc_bench;
     end
   endfunction
 
+  // Words with FTW = 0 whose second halfband 1 output on Q sums to less than 8 above a rounding half.
+  // Lanes 0 and 2 are random, lane 3 is tried at random and lane 1 is solved for; returns the words solved.
+  function int add_rounding_edges(int words, logic [31:0] phase, int limit);
+    localparam longint MODULUS = 64'sd1 <<< 17;
+    ddc_model scratch;
+    longint mixed[];
+    int sample_of[];
+    longint history[8];
+    longint lane_tap;
+    int solved;
+
+    // Tabulate the Q mixer output and the residue of the lane 1 term
+    scratch = new(macs);
+    lane_tap = longint'($signed(ddc_halfband_pkg::H1[2]));
+    mixed = new[2 * limit + 1];
+    sample_of = new[MODULUS];
+    foreach (sample_of[residue]) sample_of[residue] = -1;
+    for (int x = -limit; x <= limit; x++) begin
+      longint unused;
+      longint value;
+      scratch.mix_lane(12'(x), phase, unused, value);
+      mixed[x + limit] = value;
+      sample_of[((lane_tap * value) % MODULUS + MODULUS) % MODULUS] = x + limit;
+    end
+
+    // Solve word by word; history holds the earlier words' Q mixer outputs, newest first
+    foreach (history[index]) history[index] = 0;
+    solved = 0;
+    for (int word = 0; word < words; word++) begin
+      int samples[4];
+      bit found;
+      found = 1'b0;
+      for (int attempt = 0; attempt < 400 && !found; attempt++) begin
+        longint known;
+        longint wanted;
+        for (int lane = 0; lane < 4; lane++) samples[lane] = rng.range(0, 2 * limit);
+        known = 0;
+        for (int j = 0; j < ddc_halfband_pkg::H1_TAPS; j++) begin
+          longint value;
+          value = (j < 4) ? mixed[samples[3 - j]] : history[j - 4];
+          if (j != 2) known += longint'($signed(ddc_halfband_pkg::H1[j])) * value;
+        end
+        for (int above = 0; above < 8 && !found; above++) begin
+          wanted = ((MODULUS / 2 + above - known) % MODULUS + MODULUS) % MODULUS;
+          if (sample_of[wanted] >= 0) begin
+            samples[1] = sample_of[wanted];
+            found = 1'b1;
+          end
+        end
+      end
+      if (found) solved++;
+      for (int index = 7; index >= 4; index--) history[index] = history[index - 4];
+      for (int lane = 0; lane < 4; lane++) history[3 - lane] = mixed[samples[lane]];
+      stimulus.push_back({12'(samples[3] - limit), 12'(samples[2] - limit), 12'(samples[1] - limit), 12'(samples[0] - limit)});
+    end
+    return solved;
+  endfunction
+
   // Smoothed levels that the stimulus gives with the present settings and coefficients
   function void probe_levels(config_t settings, output longint unsigned levels[$], output longint unsigned powers[$]);
     ddc_model probe;
@@ -1116,6 +1174,8 @@ class pingtung_ddc_bench;
     config_t settings;
     logic [19:0] taps[];
     int shifts[4] = '{0, 47, 48, 63};
+    int solved;
+    int edges;
 
     // Slow NCO turn so that I and Q both reach full scale of either sign
     settings = default_config();
@@ -1160,6 +1220,31 @@ class pingtung_ddc_bench;
       check_accounting($sformatf("ZOOM_SHIFT %0d", shifts[index]));
       disable_path();
     end
+
+    // Halfband 1 sums just above a rounding half. A carry into the rounding position decides these
+    // outputs, and the zoom filter passes them unrounded as z[2b] + 2 z[2b+1].
+    // Hold every lane at table index 255, where sin is 2047 and each sample gives its own Q value.
+    settings = default_config();
+    settings.phase_offset = 32'h3FC0_0000 | (rng.word() & 32'h003F_FFFF);
+    settings.decim = 2;
+    settings.zoom_shift = 0;
+    taps = new[2 * macs];
+    foreach (taps[index]) taps[index] = '0;
+    taps[0] = 20'd1;
+    taps[macs] = 20'd2;
+    load_coefficients(0, 2, taps);
+    stimulus.delete();
+    solved = add_rounding_edges(600, settings.phase_offset, 500);
+    edges = model.rounding_edges[1][1];
+    configure(settings);
+    enable_path();
+    start_segment();
+    progress($sformatf("%0d words with halfband 1 sums at a rounding half", solved));
+    play(0, 100);
+    check_accounting("rounding edges");
+    disable_path();
+    edges = model.rounding_edges[1][1] - edges;
+    if (solved < 500 || edges < solved) fail($sformatf("bench: %0d of %0d words solved, %0d sums at a rounding half", solved, stimulus.size(), edges));
 
     // Every stage saturated both ways
     progress($sformatf("saturations: halfband 1 %0d/%0d, halfband 2 %0d/%0d, zoom %0d/%0d, mixer extremes %0d",
@@ -1647,16 +1732,50 @@ class pingtung_ddc_bench;
   endtask
 
   //--------------------------------------------------------------------------
+  // Check the outcome of a RECORD_IQ read that may have met a core reset: a refusal reads 0
+  function bit record_answer(int entry, logic [31:0] data, bit error, string what);
+    logic [31:0] expected;
+    expected = record_iq_word(model.record_sample[entry]);
+    if (error) begin
+      if (data !== 32'd0) fail($sformatf("refused record read %s returned 0x%08h", what, data));
+      regs.record_p_known = 1'b0;
+    end else begin
+      if (data !== expected) fail($sformatf("record read %s: entry %0d 0x%08h, expected 0x%08h", what, entry, data, expected));
+      regs.record_p = model.record_power[entry];
+      regs.record_p_known = 1'b1;
+    end
+    return !error;
+  endfunction
+
+  // Read RECORD_IQ and pulse rst_n for a number of clk edges, starting a number of clk cycles after the setup phase
+  task record_read_with_reset(int entry, int offset, int edges, output logic [31:0] data, output bit error);
+    bit aborted;
+    int setups;
+    register_write(ADDR_RECORD_INDEX, 32'(entry));
+    setups = apb_setups;
+    fork
+      apb_transfer(1'b0, ADDR_RECORD_IQ, 32'd0, data, error, aborted);
+      begin
+        while (apb_setups == setups) @(negedge pins.clk);
+        repeat (offset) @(negedge pins.clk);
+        pins.rst_n = 1'b0;
+        repeat (edges) @(negedge pins.clk);
+        pins.rst_n = 1'b1;
+      end
+    join
+  endtask
+
   task test_record_reset();
     config_t settings;
     logic [31:0] data;
-    logic [31:0] expected;
     bit error;
     bit aborted;
     int entry;
+    int next_entry;
     int accepted;
     int refused;
-    int setups;
+    int counted;
+    int fresh;
 
     settings = random_config(2);
     settings.arm_level = 32'hFFFF_FFFF;
@@ -1676,51 +1795,49 @@ class pingtung_ddc_bench;
     refused = 0;
     for (int offset = 0; offset < 80; offset++) begin
       entry = rng.range(0, RECORD_ENTRIES - 1);
-      register_write(ADDR_RECORD_INDEX, 32'(entry));
-      expected = record_iq_word(model.record_sample[entry]);
-      setups = apb_setups;
-      fork
-        apb_transfer(1'b0, ADDR_RECORD_IQ, 32'd0, data, error, aborted);
-        begin
-          while (apb_setups == setups) @(negedge pins.clk);
-          repeat (offset) @(negedge pins.clk);
-          pins.rst_n = 1'b0;
-          repeat (6) @(negedge pins.clk);
-          pins.rst_n = 1'b1;
-        end
-      join
-      if (error) begin
-        refused++;
-        if (data !== 32'd0) fail($sformatf("refused record read at offset %0d returned 0x%08h", offset, data));
-        regs.record_p_known = 1'b0;
-      end else begin
+      record_read_with_reset(entry, offset, 6, data, error);
+      if (record_answer(entry, data, error, $sformatf("at offset %0d", offset))) begin
         accepted++;
-        if (data !== expected) fail($sformatf("record read at offset %0d: entry %0d 0x%08h, expected 0x%08h", offset, entry, data, expected));
-        regs.record_p = model.record_power[entry];
-        regs.record_p_known = 1'b1;
         register_check(ADDR_RECORD_P);
+      end else begin
+        refused++;
       end
       wait_state(1'b0, 1'b0);
     end
     progress($sformatf("%0d reads returned data, %0d were refused", accepted, refused));
     if (accepted == 0 || refused == 0) fail("the resets did not cover both outcomes");
 
+    // The shortest rst_n across a record read, then at once RECORD_COUNT and a read of another entry.
+    // Each is refused with 0 or answered afresh: RECORD_COUNT is 0 after the reset.
+    progress("four-edge rst_n across a record read, then reads right after it");
+    accepted = 0;
+    counted = 0;
+    fresh = 0;
+    for (int offset = 0; offset < 64; offset++) begin
+      entry = rng.range(0, RECORD_ENTRIES - 1);
+      next_entry = (entry + rng.range(1, RECORD_ENTRIES - 1)) % RECORD_ENTRIES;
+      record_read_with_reset(entry, offset, 4, data, error);
+      if (record_answer(entry, data, error, $sformatf("at offset %0d of a four-edge reset", offset))) accepted++;
+      apb_transfer(1'b0, ADDR_RECORD_COUNT, 32'd0, data, error, aborted);
+      if (error && data !== 32'd0) fail($sformatf("refused RECORD_COUNT read after a four-edge reset returned 0x%08h", data));
+      if (!error) begin
+        counted++;
+        if (data !== 32'(model.record_count)) fail($sformatf("RECORD_COUNT after a four-edge reset at offset %0d reads 0x%08h, expected 0x%08h", offset, data, model.record_count));
+      end
+      register_write(ADDR_RECORD_INDEX, 32'(next_entry));
+      apb_transfer(1'b0, ADDR_RECORD_IQ, 32'd0, data, error, aborted);
+      if (record_answer(next_entry, data, error, $sformatf("after a four-edge reset at offset %0d", offset))) fresh++;
+      register_check(ADDR_RECORD_P);
+      wait_state(1'b0, 1'b0);
+    end
+    progress($sformatf("of 64 reads across the reset %0d returned data; after them %0d RECORD_COUNT and %0d record reads returned data", accepted, counted, fresh));
+    if (accepted == 0 || accepted == 64 || counted == 0 || counted == 64 || fresh == 0) fail("the four-edge resets did not cover every outcome");
+
     // A read whose request reaches the clk side only after rst_n has acted must end with PSLVERR
     progress("record reads during a long core reset");
     for (int offset = 0; offset < 4; offset++) begin
       entry = rng.range(0, RECORD_ENTRIES - 1);
-      register_write(ADDR_RECORD_INDEX, 32'(entry));
-      setups = apb_setups;
-      fork
-        apb_transfer(1'b0, ADDR_RECORD_IQ, 32'd0, data, error, aborted);
-        begin
-          while (apb_setups == setups) @(negedge pins.clk);
-          repeat (offset) @(negedge pins.clk);
-          pins.rst_n = 1'b0;
-          repeat (400) @(negedge pins.clk);
-          pins.rst_n = 1'b1;
-        end
-      join
+      record_read_with_reset(entry, offset, 400, data, error);
       if (!error || data !== 32'd0) fail($sformatf("record read during a long core reset: pslverr %b, data 0x%08h", error, data));
       regs.record_p_known = 1'b0;
       wait_state(1'b0, 1'b0);
