@@ -19,14 +19,10 @@ module fakeregfile_128x64 (
     if (wen_in) memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
   end
 
+  // Corrupt a read of the word being written: the macro leaves it undefined, and wrong data shows at the outputs
   always_ff @(posedge rclk) begin
-    if (ren_in) rdata_out <= memory[raddr_in];
-  end
-
-  // Flag a read of the word being written, whose result is undefined
-  always @(posedge rclk) begin
-    if (ren_in && wen_in && waddr_in == raddr_in)
-      $error("fakeregfile_128x64: read and write of word %0d in one cycle", raddr_in);
+    if (ren_in && wen_in && waddr_in == raddr_in) rdata_out <= ~memory[raddr_in];
+    else if (ren_in) rdata_out <= memory[raddr_in];
   end
 
 endmodule
