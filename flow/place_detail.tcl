@@ -17,6 +17,9 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   odb::dbBlockage_destroy $blockage
 }
 
+# Buffer the ports, so that every port that switches meets a buffer before any logic
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

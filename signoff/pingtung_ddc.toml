@@ -5,6 +5,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
+def = "build/backend/eco.def"
+gds = "build/backend/pingtung_ddc.gds"
 
 # Macros: the kit's abstracts and typical timing, with models of the project's own
 [[macro]]
@@ -64,7 +66,7 @@ reason = "request address, operation and write data, and the response, held stab
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_cdc_config.running", "u_control.u_core_reset_sync.u_sync.stage2"]
+from = ["u_control.u_cdc_config.running", "u_control.u_cdc_config.in_reset"]
 reason = "the clk side's running and reset state reach pclk through two-flop synchronizers"
 
 # Scan, added by the flow
@@ -73,3 +75,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for its scan twin after the floorplan and stitches the chains after placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "APB addresses are word aligned, so the two low address bits are ignored"
