@@ -153,3 +153,111 @@ $(BUILD)/place_detail.png: $(BUILD)/place_detail.odb flow/picture.tcl
 	  openroad -no_splash -exit flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail $(LOGS)/picture.log; exit 1; }
 
 picture: $(BUILD)/place_detail.png
+
+# ==== Hand-off views, reset check and full sign-off: begin ====
+
+# Views of the routed design for the top level
+HANDOFF_DIR ?= build/handoff
+HANDOFF_DB ?= $(BACKEND_DIR)/eco.odb
+HANDOFF_GDS ?= $(BACKEND_DIR)/$(TOP).gds
+HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/work/model.sdc
+HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(TOP)_SS.spef $(TOP)_FF.spef $(TOP)_SS.lib $(TOP)_FF.lib
+
+# Run one step of the hand-off script with its log
+# $(1): log name, $(2): settings
+define handoff_run
+	@echo "handoff: $(1), log in $(HANDOFF_DIR)/logs/$(1).log"
+	@HANDOFF_INPUT=$(HANDOFF_DB) HANDOFF_DIR=$(HANDOFF_DIR) $(2) timeout $(BACKEND_TIMEOUT) $(PNR_RUN) flow/handoff.tcl \
+	  > $(HANDOFF_DIR)/logs/$(1).log 2>&1 || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; echo "handoff: $(1) failed"; exit 1; }
+	@grep "^handoff:" $(HANDOFF_DIR)/logs/$(1).log
+endef
+
+.PHONY: handoff reset-x signoff
+
+# Each timing model is written in a session of its own with one corner's libraries, because with both loaded
+# the fast model takes the slow clock-to-output. Its constraints leave out set_driving_cell, because the model
+# would count the driver into every arc and the top sets its own drivers.
+handoff:
+	@for file in $(HANDOFF_DB) $(HANDOFF_GDS) $(SDC_FUNC); do \
+	  test -s $$file || { echo "handoff: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/work
+	@rm -f $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES))
+	@echo "handoff: copying $(HANDOFF_GDS) and $(SDC_FUNC)"
+	@cp $(HANDOFF_GDS) $(HANDOFF_DIR)/$(TOP).gds
+	@cp $(SDC_FUNC) $(HANDOFF_DIR)/$(TOP).sdc
+	@grep -v '^\s*set_driving_cell' $(SDC_FUNC) > $(HANDOFF_MODEL_SDC)
+	@echo "handoff: model constraints without $$(grep -c '^\s*set_driving_cell' $(SDC_FUNC)) set_driving_cell lines"
+	$(call handoff_run,views,HANDOFF_STEP=views)
+	$(call handoff_run,model_SS,HANDOFF_STEP=model HANDOFF_CORNER=SS HANDOFF_SDC=$(HANDOFF_MODEL_SDC))
+	$(call handoff_run,model_FF,HANDOFF_STEP=model HANDOFF_CORNER=FF HANDOFF_SDC=$(HANDOFF_MODEL_SDC))
+	$(call handoff_run,compare,HANDOFF_STEP=compare)
+	@for file in $(HANDOFF_FILES); do \
+	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: FAIL, $$file was not written"; exit 1; }; done
+	@echo "handoff: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
+
+# Control outputs known after each reset, in a four-state simulation of the RTL
+RESET_X_DESIGN ?= $(DESIGN)
+RESET_X_DIR ?= build/reset_x
+RESET_X_SEED ?= 1
+RESET_X_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESET_X_DESIGN) 2>/dev/null)
+RESET_X_FILES = $(sort $(wildcard tb/models/*.sv)) $(RESET_X_RTL) tests/reset_x_tb.sv
+RESET_X_LOG = $(abspath $(RESET_X_DIR))/reset_x.log
+
+reset-x:
+	@test -n "$(RESET_X_RTL)" || { echo "reset_x: FAIL, no RTL files in $(RESET_X_DESIGN)"; exit 1; }
+	@for file in $(RESET_X_FILES); do test -r $$file || { echo "reset_x: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' $(abspath $(RESET_X_FILES)) > $(RESET_X_DIR)/files.txt
+	@echo "reset_x: $(words $(RESET_X_FILES)) files from $(RESET_X_DESIGN), log in $(RESET_X_LOG)"
+	@cd $(RESET_X_DIR) && timeout 20m $(SIM_RUN) $(abspath $(RESET_X_FILES)) +seed=$(RESET_X_SEED) > $(RESET_X_LOG) 2>&1 \
+	  || { tail -20 $(RESET_X_LOG); echo "reset_x: FAIL, the simulation ended with an error"; exit 1; }
+	@grep "^reset_x:" $(RESET_X_LOG)
+	@grep -q "^reset_x: PASS" $(RESET_X_LOG) || { echo "reset_x: FAIL, no pass line in $(RESET_X_LOG)"; exit 1; }
+
+# Every stage from a clean checkout to GDS and the hand-off, then the sign-off command and the project's checks
+# The checks judge the layout just built, so make is told not to remake it for them. Each step runs even when
+# an earlier one failed, except after a failed build, and only a SIGNOFF PASS verdict counts as signed off.
+SIGNOFF_STAGES ?= place cts groute route eco gds
+SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim reset-x
+SIGNOFF_ARGS ?=
+SIGNOFF_LOGS ?= build/signoff_logs
+SIGNOFF_TIMEOUT ?= 4h
+SIGNOFF_HELD = -o $(BACKEND_DIR)/eco.odb -o $(BACKEND_DIR)/$(TOP).gds
+
+# Call make by MAKE_COMMAND, so that make -n prints this recipe and runs none of it
+SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/summary.txt
+	@summary=$(SIGNOFF_LOGS)/summary.txt; failed=0; \
+	row() { printf '  %-20s %-8s %6s  %s\n' "$$1" "$$2" "$$3" "$$4" >> $$summary; }; \
+	detail() { { grep ': FAIL' $$1 || grep -v -E -e '^make.*\] Error [0-9]+$$' -e '^\s*$$' $$1; } | tail -1 | cut -c1-100; }; \
+	step() { \
+	  name=$$1; shift; log=$(SIGNOFF_LOGS)/$$name.log; echo "signoff: $$name, log in $$log"; start=$$SECONDS; \
+	  if "$$@" > $$log 2>&1; then row $$name PASS $$((SECONDS - start)) "$$(detail $$log)"; return 0; fi; \
+	  row $$name FAIL $$((SECONDS - start)) "$$(detail $$log)"; failed=$$((failed + 1)); return 1; }; \
+	built=0; \
+	if [ -z "$(strip $(SIGNOFF_STAGES))" ]; then \
+	  row build SKIPPED 0 "no stages given, so the layout was not rebuilt"; failed=$$((failed + 1)); built=1; \
+	elif step build $(SIGNOFF_MAKE) $(SIGNOFF_STAGES); then built=1; fi; \
+	if [ $$built = 1 ]; then \
+	  step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff; \
+	  log=$(SIGNOFF_LOGS)/signoff_run.log; echo "signoff: signoff run, log in $$log"; start=$$SECONDS; \
+	  timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF) $(SIGNOFF_ARGS) > $$log 2>&1; \
+	  verdict=$$(grep '^SIGNOFF ' $$log | tail -1); took=$$((SECONDS - start)); \
+	  case "$$verdict" in \
+	    "SIGNOFF PASS"*) row "signoff run" PASS $$took "$$verdict";; \
+	    "") row "signoff run" FAIL $$took "no verdict line: $$(detail $$log)"; failed=$$((failed + 1));; \
+	    *) row "signoff run" "$$(echo $$verdict | cut -d' ' -f2)" $$took "$$(echo $$verdict | cut -c1-100)"; \
+	       failed=$$((failed + 1));; \
+	  esac; \
+	  for check in $(SIGNOFF_CHECKS); do step $$check $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $$check; done; \
+	else \
+	  for check in handoff "signoff run" $(SIGNOFF_CHECKS); do row "$$check" "NOT RUN" 0 "the build failed"; failed=$$((failed + 1)); done; \
+	fi; \
+	echo "signoff: summary"; printf '  %-20s %-8s %6s  %s\n' step result seconds detail; cat $$summary; \
+	if [ $$failed = 0 ]; then echo "signoff: SIGNED OFF, every step passed"; \
+	else echo "signoff: NOT SIGNED OFF, $$failed of $$(wc -l < $$summary) steps did not pass"; exit 1; fi
+
+# ==== Hand-off views, reset check and full sign-off: end ====

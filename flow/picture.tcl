@@ -1,4 +1,4 @@
-# Picture of the placed design
+# Picture of a placed or routed design
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -12,4 +12,6 @@ foreach macro $macro_masters {
 read_def $::env(PICTURE_DEF)
 
 # Show the cells and macros without the power grid over them
-save_image -width 3200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+set width 3200
+if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
+save_image -width $width -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
