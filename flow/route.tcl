@@ -40,6 +40,22 @@ set_routing_layers -signal $signal_layers -clock M5-M7
 set_global_routing_layer_adjustment M2-M4 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 
+# Give back the held tracks in front of each delay bank's pin face
+# Every bank brings about 200 pins out on M4 at its west edge, inside the
+# halo where no cell needs the detailed router's room, and the edge there
+# overflowed by one track at full adjustment.
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match [lindex $delay_bank_macro 0] [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set x2 [expr {[$box xMin] / double($dbu)}]
+  set x1 [expr {$x2 - $macro_halo - 1.08}]
+  set region [list $x1 [expr {[$box yMin] / double($dbu)}] $x2 [expr {[$box yMax] / double($dbu)}]]
+  foreach layer {M2 M3 M4} {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
+  }
+}
+
 proc report_slack {step} {
   foreach corner {slow fast} {
     puts [format "route: %s %s worst setup slack %.1f ps, tns %.1f ps, hold slack %.1f ps" $step $corner \
@@ -90,6 +106,16 @@ if {$::env(ROUTE_STEP) eq "global"} {
   repair_timing -hold -hold_margin 10
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
+
+  # Route every net again when the incremental pass leaves overflow
+  # The incremental pass reroutes only the nets that repair touched, so the
+  # repair buffers' demand in the MAC band can stay over capacity there, while
+  # a full pass with its congestion iterations moves the neighbours too.
+  if {[overflow $report] > 0} {
+    puts "route: incremental pass left [overflow $report] tracks of overflow, routing every net again"
+    file delete -force $report
+    global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $report
+  }
   stop_on_overflow $report "repair"
   estimate_parasitics -global_routing
   report_slack "after repair"
