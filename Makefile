@@ -126,7 +126,7 @@ ci-flow:
 	$(MAKE) early CHECK_DEF=$(BUILD)/scan_stitch.def
 
 # RTL, testbench and mutants, by the sign-off command
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 function:
 	@mkdir -p $(LOGS)
 	$(STAGE_LIMIT) signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/function 2>&1 | tee $(LOGS)/function.log | grep -vE "^(note|  )"

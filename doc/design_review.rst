@@ -29,13 +29,13 @@ last column says "open" is not covered yet.
      - serious
      - One carry-save three-input add and one adder, with k decoded from a
        static register.
-     - setup slack at SS on the smoother registers, in runs/
+     - routed setup slack at SS in sign-off, every path met (runs/signoff-2.rst)
    * - R3
      - With ``out_ready`` through a port register, a sample is lost when
        ready falls and sent twice when it rises.
      - serious
      - ``out_ready`` drives the stream's load enable and skid read directly.
-     - bench run ``random_ready``; port budget in sign-off
+     - bench run ``ready``; the port budget in sign-off's slack check
    * - R4
      - The throughput figure ``4*D*N/((N - 1)*D)`` reads 4.04 on a perfect
        run and 4.0 with one output lost.
@@ -50,8 +50,8 @@ last column says "open" is not covered yet.
      - serious
      - Every gate enable includes the synchronized reset; resets held for
        four edges; state also cleared on enable.
-     - four-state simulation after reset; bench runs ``core_reset`` and
-       ``apb_reset``
+     - four-state simulation after reset (``make reset-x``); bench runs
+       ``core_reset`` and ``apb_reset``
    * - R6
      - ``rst_n`` alone resets the shadows to defaults while APB shows the
        old values and the enable stays 1, so the path fires at once.
@@ -71,20 +71,23 @@ last column says "open" is not covered yet.
        at D = 2 the next block overwrites the partials.
      - serious
      - All M partials enter a pipelined adder tree in the same cycle.
-     - bench runs ``workload`` (D = 2) and ``odd_decim`` (D = 3)
+     - bench runs ``workload`` (D = 2), ``odd_decim`` (D = 3 and 7) and
+       ``mixed``
    * - R9
      - Port-register skew planned against the port registers' own mean
        fails against the mean over all ``clk`` registers.
      - serious
      - Balance the whole tree; no useful skew on port registers.
-     - open: clock tree and sign-off check clocks
+     - sign-off check clocks and ``scripts/clock_report.tcl`` at SS and FF
+       (runs/signoff-2.rst)
    * - R10
      - The band between the coefficient macro and the banks holds 864 um2,
        against 1,300 to 1,600 um2 of MACs.
      - serious
      - MACs in the south band beside their banks; the middle band holds
        register rows and the broadcast wiring under a density cap.
-     - floorplan script and the placed density in runs/
+     - ``flow/floorplan.tcl`` and ``scripts/check_floorplan.tcl``; the
+       band's congestion in runs/route-1.rst
    * - R11
      - After a reset ends, ``out_valid``, ``trig_out`` and ``pready`` can
        move for two more edges.
@@ -99,7 +102,7 @@ last column says "open" is not covered yet.
      - minor
      - Address and data windows; coefficient words built in staging
        registers.
-     - bench run ``coef``
+     - bench run ``registers``
    * - R13
      - A trigger soon after an enable leaves record entries unwritten.
      - minor
@@ -120,10 +123,24 @@ last column says "open" is not covered yet.
      - minor
      - The place holds only while ``out_ready`` is 1; ``STATUS.STALL`` is
        sticky since the enable.
-     - bench run ``random_ready`` reads the bit
+     - bench run ``ready`` reads the bit
    * - R16
      - The macros need 50 ps of hold at FF from a typical-only view, so
        800 to 1,600 hold buffers at their pins.
      - minor
      - Room kept beside the macro pins and counted in the cell budget.
-     - open: hold slack at FF in sign-off
+     - hold slack at FF in sign-off (runs/signoff-2.rst); the flow inserts
+       about 3,600 hold buffers, over the plan's estimate
+   * - R17
+     - Found at routing, after the review: the rotated coefficient macro's
+       pins are 0.024 um squares on M4 under an M4 obstruction that covers
+       the whole macro. On its side, M4 can reach them only wrong way, and
+       every via's M4 enclosure overlaps the obstruction, so each of its 267
+       pins leaves a router violation and the layout cannot pass routing,
+       DRC or LVS.
+     - serious
+     - Open. Upright, the macro needs a core over 84 um tall, which a 5:1
+       outline gives only at about 28% utilization. The architecture must
+       choose between that outline, a lower height for the memory (two
+       macros), or another macro view.
+     - sign-off routing, drc and lvs (runs/signoff-2.rst)
