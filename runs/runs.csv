@@ -1,0 +1,6 @@
+run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pct,note
+place-1,2e5b80e,detailed placement,-65,,,,,,,"synthesis built a 17-bit pair add as a slow chain; ideal clocks, SS"
+place-2,2e5b80e,detailed placement,35.7,0,,,,,53.3,"synthesis late derate 5% above the constraints; ideal clocks, SS"
+route-1,2e5b80e,ECO on routed design,6.9,0,7.5,0,1434,6767.8,55.8,"sign-off slack and clocks pass; routing fails at banks 0 and 3 and at the coefficient macro"
+signoff-1,fc4678e,sign-off (whole),13.8,0,4.7,0,674,6718.7,55.5,"22 passed; gatesim, crossings, electrical, routing, drc, lvs, record failed"
+signoff-2,1209479,sign-off (whole),61.2,0,7.2,0,688,6736.9,55.6,"25 passed; routing, drc, lvs failed, almost all at the rotated coefficient macro"
