@@ -124,6 +124,7 @@ ci-flow:
 	$(MAKE) $(BUILD)/scan_stitch.odb
 	$(MAKE) check-floorplan CHECK_DEF=$(BUILD)/scan_stitch.def
 	$(MAKE) early CHECK_DEF=$(BUILD)/scan_stitch.def
+	@mkdir -p $(LOGS) && echo "ci-step ci-flow ok" >> $(LOGS)/ci_steps.txt
 
 # RTL, testbench and mutants, by the sign-off command
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -131,15 +132,25 @@ function:
 	@mkdir -p $(LOGS)
 	$(STAGE_LIMIT) signoff run $(SIGNOFF) --only $(FUNCTION_CHECKS) --out build/function 2>&1 | tee $(LOGS)/function.log | grep -vE "^(note|  )"
 	@tail -1 $(LOGS)/function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== function checks failed"; exit 1; }
+	@echo "ci-step function ok" >> $(LOGS)/ci_steps.txt
 
 # Halfband coefficients against their design script and response limits
 halfbands:
 	python3 scripts/design_halfbands.py --check
+	@mkdir -p $(LOGS) && echo "ci-step halfbands ok" >> $(LOGS)/ci_steps.txt
 
 # Continuous integration: function checks beside the flow through global placement, then equivalence
-ci: halfbands
-	$(MAKE) -j2 --output-sync=target function ci-flow
-	$(MAKE) equivalence EQ_STAGE=scan_stitch
+# Each step notes its success in ci_steps.txt; every step runs even after a failure, and the last line counts them.
+CI_STEPS = halfbands function ci-flow equivalence
+ci:
+	@mkdir -p $(LOGS)
+	@rm -f $(LOGS)/ci_steps.txt
+	-@$(MAKE) --no-print-directory -k -j2 --output-sync=target halfbands function ci-flow
+	-@$(MAKE) --no-print-directory equivalence EQ_STAGE=scan_stitch && echo "ci-step equivalence ok" >> $(LOGS)/ci_steps.txt
+	@passed=$$(grep -c "^ci-step" $(LOGS)/ci_steps.txt || true); \
+	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
 
 # Clock tree, routing and hand-off stages, which start from the placed design
 -include flow/backend.mk
