@@ -18,17 +18,65 @@ proc read_kit {} {
   read_liberties
 }
 
-proc read_liberties {} {
+# Read the cell and macro Liberty files, at SS alone or at the named corners (pairs of corner and kit code)
+proc read_liberties {{corners {}}} {
   global platform vt_flavors macro_masters
-  foreach {tag vt} $vt_flavors {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  set plan {{} SS}
+  if {[llength $corners]} {
+    define_corners {*}[dict keys $corners]
+    set plan $corners
   }
-  foreach macro $macro_masters {
-    read_liberty $platform/lib/NLDM/$macro.lib
+  foreach {corner code} $plan {
+    set flag [expr {$corner eq "" ? {} : [list -corner $corner]}]
+    foreach {tag vt} $vt_flavors {
+      foreach file [list INVBUF_${vt}_${code}_nldm_220122.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
+        AO_${vt}_${code}_nldm_211120.lib.gz OA_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
+        read_liberty {*}$flag $platform/lib/NLDM/asap7sc7p5t_$file
+      }
+    }
+    foreach macro $macro_masters {
+      read_liberty {*}$flag $platform/lib/NLDM/$macro.lib
+    }
+  }
+}
+
+# Read a stage's database with its clock tree built, at both corners, ready for repair
+proc read_clocked_stage {{corners {slow SS fast FF}}} {
+  global platform repair_dont_use
+  read_liberties $corners
+  read_db $::env(STAGE_INPUT)
+  set ::clock_tree_built 1
+  read_constraints $::env(FLOW_SDC)
+  if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
+  source $platform/setRC.tcl
+  set_propagated_clock [all_clocks]
+  set_dont_use $repair_dont_use
+  if {[info exists ::env(ROUTE_THREADS)]} { set_thread_count $::env(ROUTE_THREADS) }
+}
+
+proc set_route_adjustments {} {
+  global delay_bank_macro macro_halo
+  # Hold back a quarter of M2 to M4 for the detailed router
+  # Those layers reach the cells' pins. M5 to M7 reach none, so a tenth is held
+  # back there: a flat 0.25 left 89 tracks of overflow on M6 in the middle band,
+  # and 0.15 on M5 to M7 still left 2.
+  set_global_routing_layer_adjustment M2-M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.10
+
+  # Give back the held tracks in front of each delay bank's pin face
+  # Every bank brings about 200 pins out on M4 at its west edge, inside the
+  # halo where no cell needs the detailed router's room, and the edge there
+  # overflowed by one track at full adjustment.
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match [lindex $delay_bank_macro 0] [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x2 [expr {[$box xMin] / double($dbu)}]
+    set x1 [expr {$x2 - $macro_halo - 1.08}]
+    set region [list $x1 [expr {[$box yMin] / double($dbu)}] $x2 [expr {[$box yMax] / double($dbu)}]]
+    foreach layer {M2 M3 M4} {
+      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
+    }
   }
 }
 

@@ -3,16 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the placed design at both corners
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
-  foreach {tag vt} $vt_flavors {
-    foreach file [list INVBUF_${vt}_${code}_nldm_220122.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-      AO_${vt}_${code}_nldm_211120.lib.gz OA_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$file
-    }
-  }
-  foreach macro $macro_masters { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
-}
+read_liberties {slow SS fast FF}
 read_db $::env(STAGE_INPUT)
 read_constraints $::env(FLOW_SDC)
 source $platform/setRC.tcl

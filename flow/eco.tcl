@@ -3,35 +3,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the routed design at both corners
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
-  foreach {tag vt} $vt_flavors {
-    foreach file [list INVBUF_${vt}_${code}_nldm_220122.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-      AO_${vt}_${code}_nldm_211120.lib.gz OA_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$file
-    }
-  }
-  foreach macro $macro_masters { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
-}
-read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $repair_dont_use
-set_thread_count $::env(ROUTE_THREADS)
-
-# List the fill and decap cells of every flavor
-set fill_cells {}
-foreach {tag vt} $vt_flavors {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
-}
+read_clocked_stage
 
 # Route on the layers and with the adjustments of the routing stage
 set_routing_layers -signal $signal_layers -clock M5-M7
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
+set_route_adjustments
 set block [ord::get_db_block]
 set output [file rootname $::env(STAGE_OUTPUT)]
 

@@ -3,58 +3,15 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # Read the clocked design at both corners
-define_corners slow fast
-foreach corner {slow fast} code {SS FF} {
-  foreach {tag vt} $vt_flavors {
-    foreach file [list INVBUF_${vt}_${code}_nldm_220122.lib.gz SIMPLE_${vt}_${code}_nldm_211120.lib.gz \
-      AO_${vt}_${code}_nldm_211120.lib.gz OA_${vt}_${code}_nldm_211120.lib.gz SEQ_${vt}_${code}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$file
-    }
-  }
-  foreach macro $macro_masters { read_liberty -corner $corner $platform/lib/NLDM/$macro.lib }
-}
-read_db $::env(STAGE_INPUT)
-set ::clock_tree_built 1
-read_constraints $::env(FLOW_SDC)
-if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
-source $platform/setRC.tcl
-set_propagated_clock [all_clocks]
-set_dont_use $repair_dont_use
-set_thread_count $::env(ROUTE_THREADS)
-
-# List the fill and decap cells of every flavor
-set fill_cells {}
-foreach {tag vt} $vt_flavors {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
-}
+read_clocked_stage
 
 # Keep signals on M2 to M7
 # M1 holds only the cells' pins and rails, and M8 and M9 carry the chip's
 # supply. Clock trunks stay on M5 and above, as the tree was priced.
 set_routing_layers -signal $signal_layers -clock M5-M7
 
-# Hold back a quarter of M2 to M4 for the detailed router
-# Those layers reach the cells' pins. M5 to M7 reach none, so a tenth is held
-# back there: a flat 0.25 left 89 tracks of overflow on M6 in the middle band,
-# and 0.15 on M5 to M7 still left 2.
-set_global_routing_layer_adjustment M2-M4 0.25
-set_global_routing_layer_adjustment M5-M7 0.10
-
-# Give back the held tracks in front of each delay bank's pin face
-# Every bank brings about 200 pins out on M4 at its west edge, inside the
-# halo where no cell needs the detailed router's room, and the edge there
-# overflowed by one track at full adjustment.
-set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match [lindex $delay_bank_macro 0] [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  set x2 [expr {[$box xMin] / double($dbu)}]
-  set x1 [expr {$x2 - $macro_halo - 1.08}]
-  set region [list $x1 [expr {[$box yMin] / double($dbu)}] $x2 [expr {[$box yMax] / double($dbu)}]]
-  foreach layer {M2 M3 M4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 0.10
-  }
-}
+# Hold back routing tracks for the detailed router
+set_route_adjustments
 
 proc report_slack {step} {
   foreach corner {slow fast} {

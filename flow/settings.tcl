@@ -10,6 +10,10 @@ set row_height 0.27
 set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
+set fill_cells {}
+foreach {tag vt} $vt_flavors {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
+}
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Floorplan
