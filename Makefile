@@ -169,7 +169,7 @@ picture: $(BUILD)/place_detail.png
 
 # Views of the routed design for the top level
 HANDOFF_DIR ?= build/handoff
-HANDOFF_DB ?= $(BACKEND_DIR)/eco.odb
+HANDOFF_DB ?= $(FINAL).odb
 HANDOFF_GDS ?= $(BACKEND_DIR)/$(TOP).gds
 HANDOFF_MODEL_SDC = $(HANDOFF_DIR)/work/model.sdc
 HANDOFF_FILES = $(TOP).gds $(TOP).lef $(TOP).v $(TOP).sdc $(TOP)_SS.spef $(TOP)_FF.spef $(TOP)_SS.lib $(TOP)_FF.lib
@@ -228,12 +228,12 @@ reset-x:
 # Every stage from a clean checkout to GDS and the hand-off, then the sign-off command and the project's checks
 # The checks judge the layout just built, so make is told not to remake it for them. Each step runs even when
 # an earlier one failed, except after a failed build, and only a SIGNOFF PASS verdict counts as signed off.
-SIGNOFF_STAGES ?= place cts groute route eco gds
+SIGNOFF_STAGES ?= place cts groute route eco vt gds
 SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim reset-x
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS ?= build/signoff_logs
 SIGNOFF_TIMEOUT ?= 4h
-SIGNOFF_HELD = -o $(BACKEND_DIR)/eco.odb -o $(BACKEND_DIR)/$(TOP).gds
+SIGNOFF_HELD = -o $(FINAL).odb -o $(BACKEND_DIR)/$(TOP).gds
 
 # Call make by MAKE_COMMAND, so that make -n prints this recipe and runs none of it
 SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory

@@ -41,7 +41,7 @@ define backend_run
 	@grep -E "^[a-z_]+: " $(BACKEND_DIR)/logs/$(4).log | grep -v "^flow: read" || true
 endef
 
-.PHONY: backend-force cts groute route eco gds backend-checks \
+.PHONY: backend-force cts groute route eco vt gds backend-checks \
   clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
 
 # Clock tree
@@ -80,13 +80,27 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
 
 eco: $(BACKEND_DIR)/eco.odb
 
+# Leakage recovery by Vt swaps on the routed design
+# Sign-off's parasitics of eco.odb, given as ECO_SPEF_SLOW and ECO_SPEF_FAST, count into the stamp.
+$(BACKEND_DIR)/vt.stamp: $(BACKEND_DIR)/eco.odb backend-force
+	$(call backend_stamp,flow/vt_recovery.tcl $(BACKEND_DIR)/eco.odb $(BACKEND_COMMON) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
+
+$(BACKEND_DIR)/vt.odb: $(BACKEND_DIR)/vt.stamp
+	$(call backend_run,flow/vt_recovery.tcl,$(BACKEND_DIR)/eco.odb,$@,vt)
+
+vt: $(BACKEND_DIR)/vt.odb
+
+# Final layout, which the GDS and the checks below read
+FINAL_STAGE ?= vt
+FINAL = $(BACKEND_DIR)/$(FINAL_STAGE)
+
 # Stream the final layout
-$(BACKEND_DIR)/gds.stamp: $(BACKEND_DIR)/eco.odb backend-force
-	$(call backend_stamp,scripts/merge_gds.py $(BACKEND_DIR)/eco.def $(BACKEND_LEFS) $(BACKEND_GDS))
+$(BACKEND_DIR)/gds.stamp: $(FINAL).odb backend-force
+	$(call backend_stamp,scripts/merge_gds.py $(FINAL).def $(BACKEND_LEFS) $(BACKEND_GDS))
 
 $(BACKEND_DIR)/$(FLOW_TOP).gds: $(BACKEND_DIR)/gds.stamp
 	@echo "backend: gds, log in $(BACKEND_DIR)/logs/gds.log"
-	@timeout 30m $(PYTHON_EXE) scripts/merge_gds.py --def $(BACKEND_DIR)/eco.def --top $(FLOW_TOP) \
+	@timeout 30m $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --top $(FLOW_TOP) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --gds ,$(BACKEND_GDS)) \
 	  --black-box 'fake(ram|regfile)_.*' --out $@ > $(BACKEND_DIR)/logs/gds.log 2>&1 \
 	  || { tail -20 $(BACKEND_DIR)/logs/gds.log; echo "backend: gds failed"; exit 1; }
@@ -98,26 +112,26 @@ gds: $(BACKEND_DIR)/$(FLOW_TOP).gds
 clock-report: $(BACKEND_DIR)/cts.odb
 	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_cts,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_cts.txt)
 
-clock-report-final: $(BACKEND_DIR)/eco.odb
+clock-report-final: $(FINAL).odb
 	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_final,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_final.txt CLOCK_REPORT_PARASITICS=extract)
 
 # The specification's starting utilization is 53%, held here to within 3 points
 utilization: $(PLACED_DB)
 	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization,UTILIZATION_MIN=50 UTILIZATION_MAX=56)
 
-utilization-final: $(BACKEND_DIR)/eco.odb
+utilization-final: $(FINAL).odb
 	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization_final)
 
-vt-mix: $(BACKEND_DIR)/eco.odb
+vt-mix: $(FINAL).odb
 	$(call backend_run,scripts/measure_vt_mix.tcl,$<,,vt_mix)
 
-leakage: $(BACKEND_DIR)/eco.odb
+leakage: $(FINAL).odb
 	$(call backend_run,scripts/measure_leakage.tcl,$<,,leakage)
 
-scan-shift-sim: $(BACKEND_DIR)/eco.odb
+scan-shift-sim: $(FINAL).odb
 	@mkdir -p $(BACKEND_DIR)/logs
 	@echo "backend: scan shift simulation, log in $(BACKEND_DIR)/logs/scan_shift_sim.log"
-	@timeout 30m scripts/scan_shift_sim.sh $(BACKEND_DIR)/eco.v $(SCAN_CHAINS) $(FLOW_TOP) $(BACKEND_DIR)/scan_sim \
+	@timeout 30m scripts/scan_shift_sim.sh $(FINAL).v $(SCAN_CHAINS) $(FLOW_TOP) $(BACKEND_DIR)/scan_sim \
 	  > $(BACKEND_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(BACKEND_DIR)/logs/scan_shift_sim.log; exit 1; }
 	@grep "^scan_shift_sim:" $(BACKEND_DIR)/logs/scan_shift_sim.log
 

@@ -5,7 +5,7 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def = "build/backend/eco.def"
+def = "build/backend/vt.def"
 gds = "build/backend/pingtung_ddc.gds"
 
 # Macros: the kit's abstracts and typical timing, with models of the project's own

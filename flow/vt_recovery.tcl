@@ -1,0 +1,298 @@
+# Vt recovery on the routed design
+
+source [file join [file dirname [info script]] common.tcl]
+
+set start [clock seconds]
+
+# Read the routed design at both corners, and at typical for leakage
+read_clocked_stage {slow SS fast FF typical TT}
+set_routing_layers -signal $signal_layers -clock M5-M7
+set_route_adjustments
+set db [ord::get_db]
+set block [ord::get_db_block]
+set output [file rootname $::env(STAGE_OUTPUT)]
+
+# Read sign-off's parasitics where given, else extract the wires
+# Extraction refuses a layout with shorts, so the global routes stand in. The kit has one set of
+# extraction rules, so the slow corner's parasitics serve at typical too.
+proc load_parasitics {} {
+  if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+    read_spef -corner slow $::env(ECO_SPEF_SLOW)
+    read_spef -corner fast $::env(ECO_SPEF_FAST)
+    read_spef -corner typical $::env(ECO_SPEF_SLOW)
+    return "sign-off's parasitics"
+  }
+  if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
+    puts "vt: no extraction ($message), timing on the global routes"
+    estimate_parasitics -global_routing
+    return "estimated parasitics"
+  }
+  write_spef $::output.spef
+  read_spef $::output.spef
+  return "extracted parasitics"
+}
+
+proc slack_figures {} {
+  set figures {}
+  foreach corner {slow fast} {
+    dict set figures $corner [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  return $figures
+}
+
+proc report_slack {step} {
+  dict for {corner figures} [slack_figures] {
+    puts [format "vt: %s %s worst setup slack %.1f ps, tns %.1f ps, hold slack %.1f ps, tns %.1f ps" $step $corner {*}$figures]
+  }
+  puts "vt: $step [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+
+# Count the standard cells by flavor, without fill, decap, taps and macros
+proc report_mix {step} {
+  set counts [dict create SLVT 0 LVT 0 RVT 0]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} continue
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> tag]} { error "[$inst getName] has no known flavor" }
+    dict incr counts [dict get {R RVT L LVT SL SLVT} $tag]
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  set shares {}
+  dict for {flavor count} $counts {
+    lappend shares [format "%s %d (%.1f%%)" $flavor $count [expr {100.0 * $count / $total}]]
+  }
+  puts "vt: $step mix of $total cells: [join $shares {, }]"
+}
+
+# Sum the leakage at typical of every group but the macros and pads
+proc report_leakage {step} {
+  sta::with_output_to_variable text { report_power -corner typical -digits 6 }
+  foreach group {Macro Pad Total} {
+    if {![regexp -line "^$group\\s+\\S+\\s+\\S+\\s+(\\S+)\\s" $text -> leakage] || ![string is double -strict $leakage]} {
+      error "no $group leakage in the power report"
+    }
+    set found($group) $leakage
+  }
+  set cells [expr {($found(Total) - $found(Macro) - $found(Pad)) * 1e3}]
+  puts [format "vt: %s standard-cell leakage %.4f mW at TT" $step $cells]
+  return $cells
+}
+
+set parasitics [load_parasitics]
+puts "vt: timing on $parasitics"
+report_slack "routed"
+report_mix "routed"
+set leakage_before [report_leakage "routed"]
+
+# Hold each corner to the margins, or to its routed figure where that is lower
+# A corner that starts under a margin may then not get worse, in worst or total slack. Estimated
+# wires get a wider setup margin: after a recovery on them, near-critical setup slack read up to
+# 27 ps above sign-off's, in the squarers of the envelope unit.
+set setup_margin [expr {$parasitics eq "estimated parasitics" ? 35.0 : 5.0}]
+set hold_margin 2.0
+set floors {}
+dict for {corner figures} [slack_figures] {
+  lassign $figures setup setup_total hold hold_total
+  dict set floors $corner [list [expr {min($setup_margin, $setup)}] $setup_total [expr {min($hold_margin, $hold)}] $hold_total]
+  puts [format "vt: %s kept at setup slack %.1f ps and hold slack %.1f ps or more" $corner \
+    [lindex [dict get $floors $corner] 0] [lindex [dict get $floors $corner] 2]]
+}
+set slew_violations [sta::max_slew_violation_count]
+set capacitance_violations [sta::max_capacitance_violation_count]
+set setup_floor [tcl::mathfunc::max {*}[lmap {corner floor} $floors {lindex $floor 0}]]
+set hold_floor [tcl::mathfunc::max {*}[lmap {corner floor} $floors {lindex $floor 2}]]
+
+# Check the floors, and that no slew or capacitance limit is broken anew
+# An RVT cell drives less current than its twin, so a long net's slew can pass its limit.
+proc timing_holds {} {
+  dict for {corner figures} [slack_figures] {
+    foreach value $figures floor [dict get $::floors $corner] {
+      if {$value < $floor - 1e-3} { return 0 }
+    }
+  }
+  return [expr {[sta::max_slew_violation_count] <= $::slew_violations
+    && [sta::max_capacitance_violation_count] <= $::capacitance_violations}]
+}
+
+# Worst setup and hold slack over the pins of one cell and every corner
+# A pin that no constrained path reaches counts as infinite slack.
+proc cell_slack {cell} {
+  set setup inf
+  set hold inf
+  foreach pin [get_pins -of_objects $cell] {
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {[string is double -strict $late] && $late < $setup} { set setup $late }
+    if {[string is double -strict $early] && $early < $hold} { set hold $early }
+  }
+  return [list $setup $hold]
+}
+
+# List the LVT and SLVT cells with an RVT twin of the same footprint and pins
+# Cells that drive a clock net are left out, because the tree's latency sets the port budgets and the
+# clock slew that sign-off holds, which the slack check here does not cover.
+set candidates {}
+set left_out [dict create clock 0 dont_touch 0 no_twin 0]
+set twins {}
+foreach cell [get_cells *] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [$master isBlock]} continue
+  if {![regexp {^(.+)_ASAP7_75t_(L|SL)$} [$master getName] -> base]} continue
+  if {![dict exists $twins [$master getName]]} {
+    set twin [$db findMaster ${base}_ASAP7_75t_R]
+    if {$twin ne "NULL" && ([$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight] \
+      || [lsort [lmap term [$twin getMTerms] {$term getName}]] ne [lsort [lmap term [$master getMTerms] {$term getName}]])} {
+      set twin NULL
+    }
+    dict set twins [$master getName] $twin
+  }
+  set twin [dict get $twins [$master getName]]
+  if {$twin eq "NULL"} {
+    dict incr left_out no_twin
+    continue
+  }
+  if {[$inst isDoNotTouch]} {
+    dict incr left_out dont_touch
+    continue
+  }
+  set drives_clock 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
+  }
+  if {$drives_clock} {
+    dict incr left_out clock
+    continue
+  }
+  lappend candidates [list [lindex [cell_slack $cell] 0] $cell $inst $master $twin]
+}
+puts "vt: [llength $candidates] LVT and SLVT cells to try; left out:\
+  [dict get $left_out clock] that drive a clock net, [dict get $left_out dont_touch] dont_touch,\
+  [dict get $left_out no_twin] without an RVT twin"
+
+# Take the candidates from the most setup slack down
+set queue [lmap entry [lsort -real -decreasing -index 0 $candidates] {lrange $entry 1 end}]
+
+# Keep the layout as it stands, to compare with the result
+set unswapped_def ${output}_unswapped.def
+write_def $unswapped_def
+
+# Swap in batches, and undo a batch that breaks a floor
+# An undone batch is tried again in parts: first the cells that no failing path passes, then those
+# that one does, one by one where they are few. A single cell that fails is given up.
+set batch_size 512
+set batch_limit 4096
+set batch_count 0
+set swapped 0
+set given_up 0
+set pending {}
+while {[llength $pending] || [llength $queue]} {
+  if {[llength $pending]} {
+    set pending [lassign $pending batch]
+  } else {
+    set batch [lrange $queue 0 [expr {$batch_size - 1}]]
+    set queue [lrange $queue $batch_size end]
+  }
+  incr batch_count
+
+  foreach entry $batch {
+    lassign $entry cell inst master twin
+    $inst swapMaster $twin
+  }
+  set figures [slack_figures]
+  set slow_setup [lindex [dict get $figures slow] 0]
+  set fast_hold [lindex [dict get $figures fast] 2]
+  if {[timing_holds]} {
+    incr swapped [llength $batch]
+    puts [format "  batch %d: %d cells swapped, %d in all, slow setup %.1f ps, fast hold %.1f ps, %d s" \
+      $batch_count [llength $batch] $swapped $slow_setup $fast_hold [expr {[clock seconds] - $start}]]
+    set batch_size [expr {min($batch_limit, 2 * $batch_size)}]
+    continue
+  }
+
+  # Split the undone batch by the slack that its cells see with the swap in place
+  set failing {}
+  set passing {}
+  foreach entry $batch {
+    lassign [cell_slack [lindex $entry 0]] setup hold
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      lappend failing $entry
+    } else {
+      lappend passing $entry
+    }
+  }
+  foreach entry $batch {
+    lassign $entry cell inst master twin
+    $inst swapMaster $master
+  }
+  puts [format "  batch %d: %d cells undone, slow setup %.1f ps, fast hold %.1f ps, %d on failing paths" \
+    $batch_count [llength $batch] $slow_setup $fast_hold [llength $failing]]
+  if {[llength $batch] == 1} {
+    incr given_up
+    continue
+  }
+  if {![llength $failing] || ![llength $passing]} {
+    set half [expr {[llength $batch] / 2}]
+    set passing [lrange $batch 0 [expr {$half - 1}]]
+    set failing [lrange $batch $half end]
+  }
+  if {[llength $failing] <= 8} {
+    set pending [concat [list $passing] [lmap entry $failing {list $entry}] $pending]
+  } else {
+    set pending [concat [list $passing $failing] $pending]
+  }
+  set batch_size [expr {max(64, $batch_size / 4)}]
+}
+puts "vt: $swapped cells swapped to RVT in $batch_count batches, $given_up given up"
+
+# Time the result afresh, and stop if a floor is broken
+load_parasitics
+report_slack "recovered"
+if {![timing_holds]} {
+  file delete $unswapped_def
+  error "the recovered design breaks a slack floor or an electrical limit"
+}
+report_mix "recovered"
+set leakage_after [report_leakage "recovered"]
+puts [format "vt: leakage at TT from %.4f to %.4f mW, %.1f%% less" $leakage_before $leakage_after \
+  [expr {100.0 * ($leakage_before - $leakage_after) / $leakage_before}]]
+
+# Compare the layout with the one read: only the cells' flavors may differ
+# The DEF is written first, and the database only once the comparison passes.
+write_def $output.def
+set old [open $unswapped_def]
+set new [open $output.def]
+set section ""
+set pattern {_ASAP7_75t_(R|L|SL) }
+set renamed 0
+set differing 0
+while {[gets $old old_line] >= 0} {
+  if {[gets $new new_line] < 0} {
+    incr differing
+    break
+  }
+  if {[regexp {^(END )?([A-Z]+)} $old_line -> end name]} { set section [expr {$end eq "" ? $name : ""}] }
+  if {$old_line eq $new_line} continue
+  if {$section eq "COMPONENTS" && [regsub $pattern $old_line {_ASAP7_75t_ } old_plain] \
+    && [regsub $pattern $new_line {_ASAP7_75t_ } new_plain] && $old_plain eq $new_plain} {
+    incr renamed
+    continue
+  }
+  if {$differing < 5} { puts "vt: layout differs: $old_line | $new_line" }
+  incr differing
+}
+if {[gets $new new_line] >= 0} { incr differing }
+close $old
+close $new
+file delete $unswapped_def
+if {$differing || $renamed != $swapped} {
+  file delete $output.def
+  error "the layout changed beyond the swaps: $differing lines differ, $renamed cells renamed for $swapped swaps"
+}
+puts "vt: layout unchanged but for $renamed cells' flavors: same cells, placement, pins and wiring"
+
+write_db $output.odb
+write_verilog $output.v
+puts "vt: wrote $output.odb, .def and .v in [expr {[clock seconds] - $start}] s"
