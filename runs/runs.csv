@@ -4,3 +4,5 @@ place-2,2e5b80e,detailed placement,35.7,0,,,,,53.3,"synthesis late derate 5% abo
 route-1,2e5b80e,ECO on routed design,6.9,0,7.5,0,1434,6767.8,55.8,"sign-off slack and clocks pass; routing fails at banks 0 and 3 and at the coefficient macro"
 signoff-1,fc4678e,sign-off (whole),13.8,0,4.7,0,674,6718.7,55.5,"22 passed; gatesim, crossings, electrical, routing, drc, lvs, record failed"
 signoff-2,1209479,sign-off (whole),61.2,0,7.2,0,688,6736.9,55.6,"25 passed; routing, drc, lvs failed, almost all at the rotated coefficient macro"
+vt-1,88677a6,Vt recovery on the routed design,35.0,0,24.4,0,522,6736.9,55.6,"flow's own timing on global routes; leakage at TT 0.0704 to 0.0279 mW, RVT 72.7% to 91.9%"
+signoff-3,88677a6,sign-off (whole),9.6,0,8.3,0,688,6736.9,55.6,"SIGNOFF OPEN: 25 passed; routing, drc, lvs open, almost all at the rotated coefficient macro"

@@ -10,7 +10,7 @@ samples. Filtered samples leave on a valid/ready stream, and a 512-sample
 pretrigger record is read over APB. It is one flat ASAP7 block with seven SRAM
 macros in a 5:1 outline.
 
-![Routed layout](doc/layout.png)
+![Routed layout of run signoff-3, drawn by flow/picture.tcl](doc/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit 2e5b80e and the
 layout is routed with timing met at both corners, but the sign-off command
@@ -19,18 +19,18 @@ memory's pins. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures come from run signoff-2 on commit 1209479 (the sign-off command's
+Figures come from run signoff-3 on commit 88677a6 (the sign-off command's
 `report.json`, or the project's own script where the source column names it,
-run on the same layout). Timing rests on typical-only SRAM views with a 10% derate, so every
-figure that involves a macro path is an estimate.
+run on the same layout). Timing rests on typical-only SRAM views with a 10%
+derate, so every figure that involves a macro path is an estimate.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +61.2 ps (func), +514 ps (shift) | sign-off slack |
-| Hold at FF | 8 ps uncertainty | hold slack +7.2 ps | sign-off slack |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +9.6 ps (func), +455 ps (shift) | sign-off slack |
+| Hold at FF | 8 ps uncertainty | hold slack +8.3 ps | sign-off slack |
 | APB clock | 10 ns, asynchronous, 300 ps uncertainty | met in both modes | sign-off slack |
 | Port budgets | ADC in 360 ps, stream 400 ps, trigger out 490 ps, APB 5 ns | met | sign-off slack, sdc |
-| Port registers against the mean clock arrival | within 44 ps | 7.5 ps (sign-off); 8.6 ps SS, 6.6 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
+| Port registers against the mean clock arrival | within 44 ps | 7.5 ps (sign-off); 8.6 ps SS, 6.7 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
 | Clock skew, insertion, slew | no limit; slew 60 ps | 34.7 ps, 229 ps, 17.6 ps | sign-off clocks |
 | Throughput | at least 4.0 ADC samples per cycle | 4.0 | bench workload run |
 | Trigger latency after the zoom output | at most 9 cycles | 7 | bench workload run |
@@ -38,9 +38,9 @@ figure that involves a macro path is an estimate.
 | Outline | 5:1 | 324.0 x 64.8 um | sign-off placement |
 | Utilization | 53% at the start | 53.3% placed, 55.6% final | `scripts/measure_utilization.tcl` |
 | Static IR drop per rail | 3% | 2.07% (14.5 mV) | sign-off ir |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 14.3%, RVT 72.7% | `scripts/measure_vt_mix.tcl` |
-| Standard-cell leakage at TT | before and after recovery | 0.0704 mW (no recovery stage yet) | `scripts/measure_leakage.tcl` |
-| Power on the workload | none | 73.7 mW, of which macros 47 mW | sign-off power |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 3.7%, RVT 91.9% after recovery (14.3% and 72.7% before) | `scripts/measure_vt_mix.tcl` |
+| Standard-cell leakage at TT | before and after recovery | 0.0704 mW before, 0.0279 mW after (60% less) | `scripts/measure_leakage.tcl` |
+| Power on the workload | none | 73.1 mW, of which macros 47 mW | sign-off power |
 | Coverage | 90% of lines and branches | 99.7% and 99.1% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 95% | sign-off mutants |
 | Equivalence | routed netlist equal to RTL | proved | sign-off equiv, rtl |
@@ -81,12 +81,15 @@ Verilog and Python 3 with SciPy (installed by CI with pip) do the rest.
 
 ## Closed and open
 
-Closed in run signoff-2: function (design, bench, coverage, mutants,
-gate-level simulation), logic (size, structure, crossings, equivalence with
-the synthesized netlist and the RTL), timing (slack, clocks, corners,
-parasitics, electrical, sdc, constraints, exceptions), placement, grid,
-macros, power, IR drop and goals. The project's own checks pass: the clock
-report, utilization, Vt mix, leakage, scan shift and reset checks.
+Closed in run signoff-3, whose verdict is SIGNOFF OPEN: function (design,
+bench, coverage, mutants, gate-level simulation), logic (size, structure,
+crossings, equivalence with the synthesized netlist and with the RTL),
+timing in both modes at SS, TT and FF (slack, clocks, corners, parasitics,
+electrical, sdc, constraints, exceptions), placement, grid, macros, power, IR
+drop and goals. The project's own checks pass: the clock report,
+utilization, Vt mix, leakage, scan shift and reset checks. Timing was closed
+within the SLVT cap and leakage then recovered by Vt swaps on the routed
+design (runs/vt-1.rst).
 
 Open:
 
@@ -98,8 +101,6 @@ Open:
   decision. The rest are residual router faults at two delay banks' pin faces.
 - The hand-off's SPEF and Liberty views, which extraction refuses while the
   layout has shorts.
-- The Vt recovery stage. The mix already meets its limits, but leakage at TT
-  has not yet been compared before and after a swap by slack.
 - Two mutants survive: one inverts a delay-bank address bit for reads and
   writes alike and changes no output, and one shows only with pclk slower
   than about 30 MHz, below the specified 100 MHz (runs/mutants.rst).
