@@ -48,3 +48,20 @@ at extraction, which refuses the layout's shorts.
 Run time: 8 minutes for the flow on 8 threads from synthesis to GDS, plus 4
 for the recovery, and 16 minutes for the sign-off command. An excerpt of its
 output is in signoff-3.txt.
+
+``make signoff`` on commit 04fa6d9, with every stage up to date, then ran the
+whole chain and gave the same verdict with 26 checks passed, the record check
+now comparing the figures against runs/signoff.csv. Its summary:
+
+.. code-block:: text
+
+     build                PASS          4
+     handoff              FAIL          7  handoff: FAIL, extraction refused the layout: RCX-0577
+     signoff run          OPEN        906  SIGNOFF OPEN pingtung_ddc (not signed off): 26 passed; open: routing, drc, lvs
+     clock-report-final   PASS          8  clock_report: PASS
+     utilization-final    PASS          0  utilization: PASS, 55.60%
+     vt-mix               PASS          1  vt_mix: PASS, SLVT 3.7%, RVT 91.9% of 43550 cells
+     leakage              PASS          2  leakage: PASS, 0.0279 mW
+     scan-shift-sim       PASS        201  scan_shift_sim: PASS, 1024 bits through 8 chains
+     reset-x              PASS          2  reset_x: PASS, out_valid, trig_out, pready and pslverr known
+   signoff: NOT SIGNED OFF, 2 of 9 steps did not pass
