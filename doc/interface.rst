@@ -108,12 +108,25 @@ lost or repeated when ``out_ready`` changes. A new sample from the zoom filter
 is accepted when, in the cycle of its arrival, fewer than two samples are held
 or the sample on the port is taken. Otherwise it is dropped, ``OVERFLOW`` counts
 it and ``STATUS.STALL`` is set. ``STATUS.STALL`` is also set by any cycle in
-which ``out_valid`` is 1 and ``out_ready`` is 0.
+which ``out_valid`` is 1 and ``out_ready`` is 0. Both count only while the
+data path runs.
 
 With ``out_ready`` held at 1, a sample appears on the port one cycle after it
 leaves the zoom filter's output register, and one sample leaves every D input
 words. A throughput of four ADC samples per ``clk`` cycle is sustained at
 every D.
+
+A sample that has reached the stream stays valid until it is taken, also when
+the data path is disabled and when ``presetn`` clears ``CTRL.ENABLE``. Only
+``rst_n`` removes it, and ``out_valid`` is 0 while ``rst_n`` is in effect.
+Samples still inside the filters when the data path stops never reach the
+stream. ``STATE.DRAINED`` reads 1 once the ``clk`` side has stopped and the
+stream holds no sample. Before you set ``CTRL.ENABLE`` for a new capture,
+wait until ``STATE.RUNNING`` is 0 and ``STATE.DRAINED`` is 1. A sample of the
+old run that is still held when you enable again leaves ahead of the new
+run's samples, and a stall or drop that it causes counts in the new run's
+``STATUS.STALL`` and ``OVERFLOW``. ``STATE.RUNNING`` and ``STATE.DRAINED``
+never read 1 together.
 
 Trigger
 -------
@@ -137,7 +150,9 @@ The qualification works on the smoothed power S of each output sample
    trigger again. That sample does not count toward the next run.
 
 Every firing gives a pulse on ``trig_out``. Only the first firing after an
-enable freezes the record.
+enable freezes the record. Later firings, and the rearming before them, leave
+a frozen record as it is, so you can read it while the data path runs. To
+capture the next event into the record, clear and set ``CTRL.ENABLE``.
 
 Pretrigger record
 -----------------
@@ -145,8 +160,11 @@ Pretrigger record
 While the data path is enabled, every zoom output sample writes one entry
 {I, Q, P} into a ring of 512 entries, starting at entry 0 after each enable.
 P is the sample's exact power I*I + Q*Q. When the trigger first fires, the
-firing sample's entry becomes the trigger entry (``TRIG_INDEX``). The record
-then takes ``POST_COUNT`` more entries and freezes. A frozen record holds the
+entry of the sample that completed the qualification becomes the trigger
+entry (``TRIG_INDEX``). Each entry is written in the cycle in which the
+trigger decision for its sample is made, so no later sample is in the ring
+at that time, at every D and with any gaps in ``adc_valid``. The record then
+takes ``POST_COUNT`` more entries and freezes. A frozen record holds the
 511 - ``POST_COUNT`` entries before the trigger entry, if that many were
 written, the trigger entry and the ``POST_COUNT`` entries after it. It stays
 frozen until the next enable. ``RECORD_COUNT`` gives the number of entries
@@ -187,10 +205,11 @@ handshake, and the access waits until the ``clk`` side answers (about five
    * - 0x008
      - ``STATE``
      - RO
-     - 0
+     - 0x4
      - [0] ``RUNNING``: the ``clk`` side sees the data path enabled;
        [1] ``CORE_RESET``: the ``clk`` side is in reset, or left it less
-       than 32 ``clk`` cycles ago
+       than 32 ``clk`` cycles ago; [2] ``DRAINED``: the ``clk`` side has
+       stopped and the stream holds no sample
    * - 0x010
      - ``FTW``
      - RW
@@ -310,9 +329,10 @@ Write the configuration registers (0x010 to 0x030) while ``CTRL.ENABLE`` is
 every cycle in which it sees the data path disabled and holds its copy while
 it runs, so the registers always show the values in effect. Enabling clears
 the NCO phase, all filter history (the first outputs see zero history), the
-smoother, the trigger state, the stream, the record position and the
-``clk`` side status. Clearing ``CTRL.ENABLE`` stops the data path within
-three ``clk`` cycles and discards any sample still held in the stream.
+smoother, the trigger state, the record position and the ``clk`` side
+status. The data path stops within three ``clk`` cycles of the ``pclk``
+edge at which the write of 0 to ``CTRL.ENABLE`` completes. Samples already in the stream stay there until they are taken (see
+Filtered stream).
 
 To load coefficients, write ``COEF_INDEX``, write ``COEF_TAP[0]`` to
 ``COEF_TAP[M-1]`` and then ``COEF_WRITE``. To read one back, write
@@ -354,7 +374,10 @@ Requests that meet
        ``clk`` side answered before the reset reached it, in which case the
        access returns that answer. It never returns wrong data. A
        ``COEF_WRITE`` may or may not have reached the memory, so the word
-       then holds either its old or its new value.
+       then holds either its old or its new value. This also holds for the
+       shortest reset of four ``clk`` edges, which can fall between two
+       ``pclk`` edges, because ``STATE.CORE_RESET`` stays 1 for 32 ``clk``
+       cycles after the reset ends.
    * - ``presetn`` asserted while a clk side access waits
      - The access is abandoned and the ``clk`` side returns to idle. A
        ``COEF_WRITE`` may or may not have reached the memory.
@@ -380,7 +403,8 @@ below are rising edges of the domain's own clock.
      - Effect
    * - ``rst_n`` falls
      - ``out_valid`` and ``trig_out`` can still change at the next two edges
-       of ``clk`` and are 0 from the third. ``adc_valid`` is ignored from the
+       of ``clk``, ``out_valid`` under the valid/ready rule, and are 0 from
+       the third. ``adc_valid`` is ignored from the
        third edge.
    * - ``rst_n`` rises
      - The ``clk`` side leaves reset at the second or third edge. The first
@@ -389,7 +413,8 @@ below are rising edges of the domain's own clock.
    * - ``presetn`` falls
      - ``pready`` can still rise at the next two edges of ``pclk`` and is 0
        from the third. ``CTRL.ENABLE`` clears, so the ``clk`` side stops the
-       data path a few ``clk`` cycles later.
+       data path a few ``clk`` cycles later. Samples in the stream stay
+       valid until they are taken.
    * - ``presetn`` rises
      - Accesses are decoded from ``psel`` and ``penable`` as sampled from the
        third ``pclk`` edge after the rise. An access whose access phase

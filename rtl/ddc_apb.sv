@@ -29,6 +29,8 @@ module ddc_apb
   output logic                      state_core_reset,
   input  logic                      core_running,
   input  logic                      core_in_reset,
+  output logic                      state_drained,
+  input  logic                      core_drained,
   output logic                      request,
   output access_op_t                request_op,
   output logic [8:0]                request_index,
@@ -108,6 +110,12 @@ module ddc_apb
     .clk      (pclk),
     .data_in  (core_in_reset),
     .data_out (state_core_reset)
+  );
+
+  ddc_sync u_drained_sync (
+    .clk      (pclk),
+    .data_in  (core_drained),
+    .data_out (state_drained)
   );
 
   ddc_sync u_acknowledge_sync (

@@ -18,6 +18,8 @@ module ddc_cdc_config (
   output logic        start,
   output logic        running,
   output logic        in_reset,
+  input  logic        stream_empty,
+  output logic        drained,
   output logic [31:0] cfg_ftw,
   output logic [31:0] cfg_phase_offset,
   output logic [8:0]  cfg_decim,
@@ -60,6 +62,11 @@ module ddc_cdc_config (
 
   always_ff @(posedge clk) begin
     in_reset <= !reset_n || reset_hold != '0;
+  end
+
+  // Flag a stopped data path with an empty stream for pclk
+  always_ff @(posedge clk) begin
+    drained <= !enable && stream_empty;
   end
 
   // Copy the configuration whenever the data path is stopped, reset included

@@ -47,7 +47,8 @@ module ddc_control
   input  logic                        armed,
   input  logic [9:0]                  record_count,
   input  logic [8:0]                  trig_index,
-  input  logic [15:0]                 overflow_count
+  input  logic [15:0]                 overflow_count,
+  input  logic                        stream_empty
 );
 
   localparam int TAP_BITS       = 20 * MACS_PER_RAIL;
@@ -65,6 +66,8 @@ module ddc_control
   logic                      state_core_reset;
   logic                      running;
   logic                      core_in_reset;
+  logic                      drained;
+  logic                      state_drained;
   logic [31:0]               ftw;
   logic [31:0]               phase_offset;
   logic [8:0]                decim;
@@ -126,6 +129,8 @@ module ddc_control
     .state_core_reset (state_core_reset),
     .core_running     (running),
     .core_in_reset    (core_in_reset),
+    .state_drained    (state_drained),
+    .core_drained     (drained),
     .request          (request),
     .request_op       (request_op),
     .request_index    (request_index),
@@ -150,6 +155,7 @@ module ddc_control
     .record_p_load_data (response_data[31:0]),
     .state_running      (state_running),
     .state_core_reset   (state_core_reset),
+    .state_drained      (state_drained),
     .read_word          (access_word),
     .read_data          (register_data),
     .ctrl_enable        (ctrl_enable),
@@ -186,6 +192,8 @@ module ddc_control
     .start            (start),
     .running          (running),
     .in_reset         (core_in_reset),
+    .stream_empty     (stream_empty),
+    .drained          (drained),
     .cfg_ftw          (cfg_ftw),
     .cfg_phase_offset (cfg_phase_offset),
     .cfg_decim        (cfg_decim),

@@ -17,6 +17,7 @@ module ddc_regs
   input  logic [31:0]                 record_p_load_data,
   input  logic                        state_running,
   input  logic                        state_core_reset,
+  input  logic                        state_drained,
   input  logic [9:0]                  read_word,
   output logic [31:0]                 read_data,
   output logic                        ctrl_enable,
@@ -197,7 +198,7 @@ module ddc_regs
     case (read_word)
       WORD_ID:           read_data = {ID_PREFIX, 8'(MACS_PER_RAIL)};
       WORD_CTRL:         read_data[0] = ctrl_enable;
-      WORD_STATE:        read_data[1:0] = {state_core_reset, state_running};
+      WORD_STATE:        read_data[2:0] = {state_drained, state_core_reset, state_running};
       WORD_FTW:          read_data = ftw;
       WORD_PHASE_OFFSET: read_data = phase_offset;
       WORD_DECIM:        read_data[8:0] = decim;

@@ -14,7 +14,8 @@ module ddc_stream (
   output logic [15:0] out_i,
   output logic [15:0] out_q,
   output logic [15:0] overflow_count,
-  output logic        stall
+  output logic        stall,
+  output logic        empty
 );
 
   logic        clear;
@@ -41,7 +42,8 @@ module ddc_stream (
   logic unused_scan_en;
   assign unused_scan_en = scan_en;
 
-  assign clear = !reset_n || !enable;
+  // Clear held samples only in reset. A disable keeps them valid until they are taken.
+  assign clear = !reset_n;
   assign status_clear = !reset_n || start;
 
   // Act on out_ready in the cycle it is sampled
@@ -94,6 +96,9 @@ module ddc_stream (
       skid_q <= in_q;
     end
   end
+
+  // Report an empty stream with nothing arriving
+  assign empty = !out_valid && !in_valid;
 
   // Register the drop and stall events so that out_ready reaches only the buffer
   always_ff @(posedge clk) begin

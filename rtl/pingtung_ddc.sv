@@ -57,6 +57,7 @@ module pingtung_ddc #(
   logic                triggered;
   logic                frozen;
   logic                stall;
+  logic                stream_empty;
   logic                armed;
   logic [9:0]          record_count;
   logic [8:0]          trig_index;
@@ -125,7 +126,8 @@ module pingtung_ddc #(
     .armed            (armed),
     .record_count     (record_count),
     .trig_index       (trig_index),
-    .overflow_count   (overflow_count)
+    .overflow_count   (overflow_count),
+    .stream_empty     (stream_empty)
   );
 
   // Register the ADC port
@@ -197,7 +199,8 @@ module pingtung_ddc #(
     .out_i          (out_i),
     .out_q          (out_q),
     .overflow_count (overflow_count),
-    .stall          (stall)
+    .stall          (stall),
+    .empty          (stream_empty)
   );
 
   // Envelope and trigger

@@ -66,8 +66,8 @@ reason = "request address, operation and write data, and the response, held stab
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_cdc_config.running", "u_control.u_cdc_config.in_reset"]
-reason = "the clk side's running and reset state reach pclk through two-flop synchronizers"
+from = ["u_control.u_cdc_config.running", "u_control.u_cdc_config.in_reset", "u_control.u_cdc_config.drained"]
+reason = "the clk side's running, reset and drained state reach pclk through two-flop synchronizers"
 
 # Scan, added by the flow
 [[inserted]]
