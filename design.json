@@ -70,14 +70,14 @@
       "+test=workload",
       "+test=decim256",
       "+test=odd_decim +seed=3",
-      "+test=ready +seed=1",
+      "+test=ready,stream_disable +seed=1,13",
       "+test=saturation +seed=2",
       "+test=registers +seed=4",
-      "+test=record +seed=5",
-      "+test=smoother",
+      "+test=record,record_rearm +seed=5,10",
+      "+test=smoother,trigger_entry +seed=1,11",
       "+test=core_reset +seed=6",
       "+test=apb_reset +seed=7",
-      "+test=record_reset +seed=8",
+      "+test=record_reset,reset_read +seed=8,12",
       "+test=mixed +seed=9"
     ]
   },

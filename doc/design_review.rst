@@ -1,8 +1,8 @@
 Pingtung-DDC design review
 ==========================
 
-The plan was reviewed once before design work, against the requirements and
-the plan alone. Each finding below gives the failing case, its severity, the
+The plan was reviewed before design work, against the requirements and the
+plan alone, and a second time later, which gave R18 to R21. Each finding below gives the failing case, its severity, the
 fix that the design carries, and the test or run that covers it. A row whose
 last column says "open" is not covered yet.
 
@@ -144,3 +144,48 @@ last column says "open" is not covered yet.
        choose between that outline, a lower height for the memory (two
        macros), or another macro view.
      - sign-off routing, drc and lvs (runs/signoff-2.rst)
+   * - R18
+     - At D = 2 the trigger fires, the record freezes, S falls below the
+       rearm level and the trigger arms and fires again while software
+       reads the 512 entries. If the record followed the rearm, it would be
+       overwritten within 1 us and the reads would mix two events.
+     - serious
+     - Already held by the design: only the first firing after an enable
+       freezes the record, and it stays frozen until the next enable. The
+       interface document now says so and that a frozen record can be read
+       while the data path runs.
+     - bench run ``record_rearm``: all entries read with the data path
+       enabled while the trigger fires again
+   * - R19
+     - The record reports only how many entries were written, so at D = 2
+       without gaps, with a gap after the firing sample, or at D = 16,
+       software cannot tell which entry belongs to the trigger.
+     - serious
+     - Already held by the design: ``TRIG_INDEX`` gives the firing
+       sample's entry, and each entry is written in the cycle of its
+       sample's trigger decision, so no later sample is in the ring then.
+     - bench run ``trigger_entry``: D = 2 gapless, D = 2 with a gap after
+       the firing sample, D = 16 with gaps
+   * - R20
+     - An ``rst_n`` pulse of four ``clk`` edges (3.6 ns) can fall between two
+       ``pclk`` edges while a record read waits, so the ``pclk`` side never
+       sees the reset and the read could complete with data from a record
+       that restarted.
+     - serious
+     - Already held by the design: the ``clk`` side's reset flag stays set
+       for 32 ``clk`` cycles after the reset ends, so the waiting access ends
+       with PSLVERR, or with the right entry when it was answered first.
+     - bench run ``reset_read``: 28 four-edge pulses swept over the read
+   * - R21
+     - The capture engine holds ``out_ready`` low, the stream keeps two
+       samples, and software disables the data path. Clearing the stream
+       drops ``out_valid`` before its sample is taken, which breaks
+       valid/ready, and keeping it without a rule makes old samples the
+       first of the next capture.
+     - serious
+     - Fixed: held samples stay valid through a disable or ``presetn``
+       until taken, and ``STATE.DRAINED`` tells software when the data path
+       has stopped and the stream is empty. Software waits for it before a
+       new capture.
+     - bench run ``stream_disable`` and a valid/ready assertion in every
+       run

@@ -450,16 +450,41 @@ package pingtung_ddc_model_pkg;
     endfunction
   endclass
 
-  // Two-entry stream after the zoom output register
+  // Two-entry stream after the zoom output register. Only rst_n empties it. A disable or an
+  // enable leaves held samples on the port until they are taken.
   class stream_model;
     sample_t held[$];
     int overflow;
     bit stall;
     int dropped;
+    bit halted;
+    bit status_hold;
 
     function new();
+      halted = 0;
+      status_hold = 0;
       clear_status();
       discard();
+    endfunction
+
+    function stream_model copy();
+      stream_model twin;
+      twin = new();
+      twin.held = held;
+      twin.overflow = overflow;
+      twin.stall = stall;
+      twin.dropped = dropped;
+      twin.halted = halted;
+      twin.status_hold = status_hold;
+      return twin;
+    endfunction
+
+    function bit same_samples(stream_model other);
+      if (other.held.size() != held.size()) return 0;
+      foreach (held[index]) begin
+        if (held[index].i !== other.held[index].i || held[index].q !== other.held[index].q) return 0;
+      end
+      return 1;
     endfunction
 
     function void discard();
@@ -470,6 +495,7 @@ package pingtung_ddc_model_pkg;
       overflow = 0;
       stall = 0;
       dropped = 0;
+      status_hold = 0;
     endfunction
 
     function bit valid();
@@ -487,9 +513,9 @@ package pingtung_ddc_model_pkg;
       bit accepted;
       earlier = held.size();
       taken = (earlier > 0) && ready;
-      if (earlier > 0 && !ready) stall = 1;
+      if (earlier > 0 && !ready && !status_hold) stall = 1;
       accepted = 0;
-      if (arriving) begin
+      if (arriving && !halted) begin
         if (earlier < 2 || taken) begin
           accepted = 1;
         end else begin

@@ -34,6 +34,7 @@ class pingtung_ddc_bench;
   localparam longint LATENCY_LIMIT = 400;
   localparam int APB_WAIT_LIMIT = 300;
   localparam int ERROR_LIMIT = 10;
+  localparam longint DRAINED_SETTLE = 60;
 
   typedef struct {
     sample_t sample;
@@ -99,6 +100,32 @@ class pingtung_ddc_bench;
   realtime apb_free_time = -1.0;
   int preset_low_edges = 0;
   int apb_setups = 0;
+  longint pclk_edges = 0;
+
+  // Stream copies for a stop that may have cut off any later arrival of the window
+  stream_model stopped_streams[$];
+
+  // Last cycle in which the stream could have changed STATE.DRAINED
+  bit settle_valid = 1'b0;
+  longint stream_changed = 0;
+  int drained_checks = 0;
+
+  // Valid/ready rule monitor
+  bit reset_acted = 1'b0;
+  int rule_low_edges = 0;
+  int rule_high_edges = 0;
+  int rule_last_low = 0;
+  bit rule_valid = 1'b0;
+  logic [15:0] rule_i = '0;
+  logic [15:0] rule_q = '0;
+
+  // Directed stimulus: one gap after a given word, a looped tail, single takes and a log of taken samples
+  int gap_word = -1;
+  int gap_cycles = 0;
+  int loop_from = -1;
+  int take_requests = 0;
+  bit log_taken = 1'b0;
+  sample_t taken_log[$];
 
   // Fail and finish
   function void fail(string message);
@@ -111,6 +138,7 @@ class pingtung_ddc_bench;
   endfunction
 
   task finish_run();
+    progress($sformatf("STATE.DRAINED judged in %0d reads", drained_checks));
     if (errors == 0) begin
       $display("test %s: %0d outputs, %0d triggers, %0d cycles", test_name, delivered, trig_seen, cycle);
       $display("BENCH PASS");
@@ -133,18 +161,88 @@ class pingtung_ddc_bench;
     trig_expected.delete();
     stream.discard();
     stream.clear_status();
+    stopped_streams.delete();
     armed_known = 1'b1;
     status_known = 1'b1;
   endfunction
 
-  // Data path stops at a cycle the bench cannot know exactly
+  // Data path stops at a cycle the bench cannot know exactly. Held samples stay in the stream.
   function void path_stopped();
     stopped = 1'b1;
     running = 1'b0;
     pending.delete();
-    stream.discard();
+    halt_streams();
     status_known = 1'b0;
     for (int entry = 0; entry < RECORD_ENTRIES; entry++) model.record_known[entry] = 0;
+  endfunction
+
+  function void halt_streams();
+    stream.halted = 1'b1;
+    stream.status_hold = 1'b1;
+    foreach (stopped_streams[index]) begin
+      stopped_streams[index].halted = 1'b1;
+      stopped_streams[index].status_hold = 1'b1;
+    end
+  endfunction
+
+  function bit stream_matches(stream_model candidate);
+    sample_t head;
+    if (pins.out_valid !== candidate.valid()) return 1'b0;
+    if (!candidate.valid()) return 1'b1;
+    head = candidate.head();
+    return pins.out_i === head.i && pins.out_q === head.q;
+  endfunction
+
+  // Keep only the stream copies that the pins agree with
+  function void prune_streams();
+    stream_model kept[$];
+    stream_model distinct[$];
+    bit duplicate;
+    if (stopped_streams.size() == 0) return;
+    foreach (stopped_streams[index]) if (stream_matches(stopped_streams[index])) kept.push_back(stopped_streams[index]);
+    if (!stream_matches(stream) && kept.size() > 0) begin
+      stream = kept.pop_front();
+      if (!stopped) path_stopped();
+    end
+    foreach (kept[index]) begin
+      duplicate = stream.same_samples(kept[index]);
+      foreach (distinct[other]) duplicate |= distinct[other].same_samples(kept[index]);
+      if (!duplicate) distinct.push_back(kept[index]);
+    end
+    stopped_streams = distinct;
+  endfunction
+
+  // Note when the stream last changed, or was uncertain around a stop or a core reset
+  function void track_stream_settle();
+    bit uncertain;
+    uncertain = stopped_streams.size() > 0 || !edge_rst_n || high_edges <= 3;
+    if (stream.valid() != settle_valid || uncertain) stream_changed = cycle;
+    settle_valid = stream.valid();
+  endfunction
+
+  // Once out_valid is 1 and out_ready 0 at an edge, the sample stays on the port at the next one
+  function void check_valid_ready_rule();
+    bit in_reset;
+    in_reset = rule_low_edges >= 3 || (rule_high_edges >= 1 && rule_high_edges <= 2 && rule_last_low >= 3);
+    if (reset_acted && rule_valid && !edge_out_ready && !in_reset) begin
+      if (pins.out_valid !== 1'b1) begin
+        fail($sformatf("valid/ready rule: out_valid %b after an edge with out_valid 1 and out_ready 0", pins.out_valid));
+      end else if (pins.out_i !== rule_i || pins.out_q !== rule_q) begin
+        fail($sformatf("valid/ready rule: sample changed from I %0d Q %0d to I %0d Q %0d without out_ready",
+                       $signed(rule_i), $signed(rule_q), $signed(pins.out_i), $signed(pins.out_q)));
+      end
+    end
+
+    // Log the sample that the port gave at this edge
+    if (log_taken && rule_valid && edge_out_ready) begin
+      sample_t sample;
+      sample.i = rule_i;
+      sample.q = rule_q;
+      taken_log.push_back(sample);
+    end
+    rule_valid = (pins.out_valid === 1'b1);
+    rule_i = pins.out_i;
+    rule_q = pins.out_q;
   endfunction
 
   function void cycle_step();
@@ -158,6 +256,7 @@ class pingtung_ddc_bench;
     bit taken;
     sample_t head;
 
+    check_valid_ready_rule();
     if (model == null) return;
 
     // Track the core reset
@@ -211,15 +310,20 @@ class pingtung_ddc_bench;
       end
     end
 
-    // Move the stream
+    // Move the stream, and keep a copy without the arrival while a stop may come first
+    if (arriving && stop_window && !stopped) begin
+      stream_model cut;
+      cut = stream.copy();
+      cut.halted = 1'b1;
+      stopped_streams.push_back(cut);
+    end
     taken = stream.clock(edge_out_ready, arriving, item.sample);
+    foreach (stopped_streams[index]) void'(stopped_streams[index].clock(edge_out_ready, arriving, item.sample));
     if (taken) begin
       delivered++;
       if (first_taken < 0) first_taken = cycle;
       last_taken = cycle;
     end
-    expect_valid = stream.valid();
-    if (expect_valid) head = stream.head();
 
     expect_trig = 1'b0;
     while (trig_expected.size() > 0 && trig_expected[0] < cycle) void'(trig_expected.pop_front());
@@ -232,13 +336,10 @@ class pingtung_ddc_bench;
     check = !(low_edges == 1 || low_edges == 2);
 
     // A stop may land at any cycle in the window
-    if (check && stop_window && !stopped) begin
-      if (pins.out_valid === 1'b0 && expect_valid) begin
-        path_stopped();
-        expect_valid = 1'b0;
-      end
-    end
-    if (stopped) expect_valid = 1'b0;
+    if (check) prune_streams();
+    expect_valid = stream.valid();
+    if (expect_valid) head = stream.head();
+    track_stream_settle();
 
     if (check) begin
       if (pins.out_valid !== expect_valid) begin
@@ -261,7 +362,12 @@ class pingtung_ddc_bench;
 
   // Drive the ADC word and out_ready for the next edge
   function void drive_inputs();
-    if (adc_play && stimulus_next < stimulus.size() && !(gap_percent > 0 && rng.chance(gap_percent))) begin
+    if (adc_play && loop_from >= 0 && stimulus_next >= stimulus.size()) stimulus_next = loop_from;
+    if (adc_play && gap_cycles > 0 && stimulus_next == gap_word) begin
+      pins.adc_valid = 1'b0;
+      pins.adc_data = {rng.word(), rng.word()};
+      gap_cycles--;
+    end else if (adc_play && stimulus_next < stimulus.size() && !(gap_percent > 0 && rng.chance(gap_percent))) begin
       pins.adc_valid = 1'b1;
       pins.adc_data = stimulus[stimulus_next];
       stimulus_next++;
@@ -276,6 +382,9 @@ class pingtung_ddc_bench;
     if (stall_requests > 0 && stream.valid()) begin
       pins.out_ready = 1'b0;
       stall_requests--;
+    end else if (take_requests > 0 && stream.valid()) begin
+      pins.out_ready = 1'b1;
+      take_requests--;
     end else if (ready_percent >= 100) begin
       pins.out_ready = 1'b1;
     end else if (ready_percent <= 0) begin
@@ -433,7 +542,11 @@ class pingtung_ddc_bench;
     bit known;
     bit expected_error;
     bit aborted;
+    longint settle_from;
+    longint settle_start;
     word_address = {address[11:2], 2'b00};
+    settle_from = stream_changed;
+    settle_start = cycle;
     apb_transfer(1'b0, address, 32'd0, data, error, aborted);
     if (aborted) return;
 
@@ -442,7 +555,16 @@ class pingtung_ddc_bench;
 
     if (word_address == ADDR_STATE) begin
       if (error) fail("STATE read refused");
-      if (data[31:2] !== 30'd0) fail($sformatf("STATE reserved bits 0x%08h", data));
+      if (data[31:3] !== 29'd0) fail($sformatf("STATE reserved bits 0x%08h", data));
+
+      // RUNNING and DRAINED describe the same clk side moment. DRAINED is judged against the
+      // stream only when the stream was settled well before the read and stayed so.
+      if (data[0] === 1'b1 && data[2] === 1'b1) fail("STATE reads RUNNING and DRAINED both 1");
+      if (stream_changed == settle_from && settle_start - settle_from >= DRAINED_SETTLE) begin
+        drained_checks++;
+        if (data[2] !== (!data[0] && !settle_valid)) fail($sformatf("STATE.DRAINED reads %b with RUNNING %b and %0s stream",
+                                                                   data[2], data[0], settle_valid ? "a holding" : "an empty"));
+      end
       return;
     end
 
@@ -572,11 +694,17 @@ class pingtung_ddc_bench;
     wait_state(1'b1, 1'b0);
     model.cfg = regs.cfg;
     model.start();
-    restart_delivered = delivered;
+    restart_delivered = delivered + stream.held.size();
     pending.delete();
     trig_expected.delete();
-    stream.discard();
+
+    // Samples of the last run stay ahead of the new ones
     stream.clear_status();
+    stream.halted = 1'b0;
+    foreach (stopped_streams[index]) begin
+      stopped_streams[index].clear_status();
+      stopped_streams[index].halted = 1'b0;
+    end
     stop_window = 1'b0;
     stopped = 1'b0;
     status_known = 1'b1;
@@ -585,14 +713,21 @@ class pingtung_ddc_bench;
     wait_cycles(2);
   endtask
 
-  // Words on the ADC port are ignored while disabled, so drive noise there
+  // Words on the ADC port are ignored while disabled, so drive noise there. A status change between
+  // the write and the stop leaves the status unknown, because the stop cycle is not known exactly.
   task disable_path();
+    bit stall_before;
+    int overflow_before;
     adc_play = 1'b0;
+    stall_before = stream.stall;
+    overflow_before = stream.overflow;
     register_write(ADDR_CTRL, 32'd0);
     wait_state(1'b0, 1'b0);
     running = 1'b0;
     stop_window = 1'b0;
     idle_noise = 1'b1;
+    if (stream.stall != stall_before || stream.overflow != overflow_before) status_known = 1'b0;
+    halt_streams();
   endtask
 
   // Wait until every word is in and every output and pulse is out
@@ -880,11 +1015,19 @@ class pingtung_ddc_bench;
   //--------------------------------------------------------------------------
   // Start-up
 
-  task power_up();
+  // Drive the resets of a later power-up at falling edges of their own clocks
+  task power_up(bit again = 1'b0);
     logic [31:0] data;
     bit error;
-    pins.rst_n = 1'b0;
-    pins.presetn = 1'b0;
+    if (again) begin
+      @(negedge pins.clk);
+      pins.rst_n = 1'b0;
+      @(negedge pins.pclk);
+      pins.presetn = 1'b0;
+    end else begin
+      pins.rst_n = 1'b0;
+      pins.presetn = 1'b0;
+    end
     repeat (6) @(negedge pins.pclk);
     @(negedge pins.clk);
     pins.rst_n = 1'b1;
@@ -1147,7 +1290,7 @@ class pingtung_ddc_bench;
     progress($sformatf("long stall dropped %0d samples", stream.overflow));
     disable_path();
 
-    // Disable in mid-traffic with two samples held: the stream empties and stays empty
+    // Disable in mid-traffic with two samples held: both stay on the port until taken
     progress("disable with samples held in the stream");
     enable_path();
     stimulus_next = 0;
@@ -1158,12 +1301,14 @@ class pingtung_ddc_bench;
     stop_window = 1'b1;
     register_write(ADDR_CTRL, 32'd0);
     wait_cycles(8);
-    if (pins.out_valid !== 1'b0) fail("out_valid still high after the disable");
+    if (pins.out_valid !== 1'b1) fail("held sample lost at the disable");
     wait_state(1'b0, 1'b0);
     if (!stopped) path_stopped();
     wait_cycles(100);
     adc_play = 1'b0;
     ready_percent = 100;
+    wait_cycles(4);
+    if (stream.valid()) fail("held samples were not taken after the disable");
     stop_window = 1'b0;
     idle_noise = 1'b1;
     wait_cycles(100);
@@ -1879,6 +2024,451 @@ class pingtung_ddc_bench;
     end
   endtask
 
+  //--------------------------------------------------------------------------
+  // Word and output number of the first firing that the stimulus gives with the settings
+  function void first_fire(config_t settings, output int word_index, output int output_index);
+    ddc_model probe;
+    word_result_t result;
+    int outputs;
+    probe = new(macs);
+    probe.coef_memory = model.coef_memory;
+    probe.coef_known = model.coef_known;
+    probe.cfg = settings;
+    probe.start();
+    word_index = -1;
+    output_index = -1;
+    outputs = 0;
+    foreach (stimulus[index]) begin
+      result = probe.push_word(stimulus[index]);
+      if (result.produced) begin
+        if (result.fire && word_index < 0) begin
+          word_index = index;
+          output_index = outputs;
+        end
+        outputs++;
+      end
+    end
+  endfunction
+
+  // First outputs that the stimulus gives with the settings
+  function void first_outputs(config_t settings, int count, ref sample_t samples[$]);
+    ddc_model probe;
+    word_result_t result;
+    probe = new(macs);
+    probe.coef_memory = model.coef_memory;
+    probe.coef_known = model.coef_known;
+    probe.cfg = settings;
+    probe.start();
+    samples.delete();
+    foreach (stimulus[index]) begin
+      result = probe.push_word(stimulus[index]);
+      if (result.produced) samples.push_back(result.sample);
+      if (samples.size() == count) break;
+    end
+  endfunction
+
+  // Poll STATUS until the given bits read 1
+  task wait_status(logic [3:0] bits, int limit, string what);
+    logic [31:0] data;
+    bit error;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      apb_read_raw(ADDR_STATUS, data, error);
+      if (!error && (data[3:0] & bits) == bits) return;
+    end
+    fail($sformatf("STATUS never showed 0x%0h %s", bits, what));
+  endtask
+
+  // Poll STATE until DRAINED reads 1
+  task wait_drained(int limit, string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      read_state(data);
+      if (data[2] === 1'b1) return;
+    end
+    fail($sformatf("STATE.DRAINED never read 1 %s", what));
+  endtask
+
+  //--------------------------------------------------------------------------
+  task test_record_rearm();
+    config_t settings;
+    int loop_start;
+    int fire_word;
+    int fire_output;
+    int first_entry;
+    int pulses_at_freeze;
+    int pulses_at_read;
+
+    settings = random_config(2);
+    settings.smooth_k = 2;
+    settings.min_duration = 3;
+    settings.post_count = 60;
+    load_random_coefficients(2, 17);
+
+    // Quiet for more than a ring, a burst that fires, then quiet and bursts in a loop
+    stimulus.delete();
+    add_tone(1400, 300, 0.003, 40);
+    add_tone(250, 1800, 0.004, 40);
+    loop_start = stimulus.size();
+    add_tone(700, 300, 0.003, 40);
+    add_tone(250, 1800, 0.004, 40);
+    place_thresholds(settings, 40, 690, 715, 820);
+    first_fire(settings, fire_word, fire_output);
+    if (count_fires(settings) < 2 || fire_output < RECORD_ENTRIES) fail("bench: record_rearm stimulus does not fire twice after a full ring");
+
+    configure(settings);
+    enable_path();
+    start_segment();
+    progress($sformatf("D = 2, first firing at output %0d, POST_COUNT %0d", fire_output, settings.post_count));
+    stimulus_next = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    loop_from = loop_start;
+    adc_play = 1'b1;
+
+    // Check that reads are refused while the ring is written
+    wait_cycles(200);
+    for (int attempt = 0; attempt < 3; attempt++) read_record_entry(rng.range(0, RECORD_ENTRIES - 1));
+    if (model.triggered) fail("bench: the refused reads ran into the trigger");
+
+    // Wait for the freeze
+    wait_status(4'b0011, 400, "for the freeze");
+    if (!model.frozen) fail("bench: the record froze ahead of the model");
+    if (model.record_count != RECORD_ENTRIES) fail("bench: the ring was not full at the freeze");
+    pulses_at_freeze = trig_seen;
+    progress($sformatf("frozen with trigger entry %0d after %0d pulse(s); reading all entries while the path runs",
+                       model.trig_index, pulses_at_freeze));
+
+    // Read the whole ring while the trigger rearms and fires again
+    first_entry = rng.range(0, RECORD_ENTRIES - 1);
+    pulses_at_read = trig_seen;
+    for (int count = 0; count < RECORD_ENTRIES; count++) begin
+      read_record_entry((first_entry + count) % RECORD_ENTRIES);
+      if (count % 128 == 127) progress($sformatf("%0d entries read, %0d pulses so far", count + 1, trig_seen));
+    end
+    if (trig_seen - pulses_at_read < 2) fail($sformatf("only %0d trigger pulses while the record was read", trig_seen - pulses_at_read));
+    if (!running) fail("bench: the data path stopped during the reads");
+
+    // Stop the words and check the status of the first event
+    loop_from = -1;
+    adc_play = 1'b0;
+    drain();
+    check_status();
+    progress($sformatf("%0d pulses in all, record of the first kept", trig_seen));
+    disable_path();
+    read_record_entry(model.trig_index);
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Fire once and check TRIG_INDEX, RECORD_COUNT and the entries around the trigger entry
+  task trigger_entry_case(int decim, int gaps, bit gap_after, int post_count, string what);
+    config_t settings;
+    int fire_word;
+    int fire_output;
+    int last_entry;
+
+    settings = random_config(decim);
+    settings.smooth_k = 1;
+    settings.min_duration = 2;
+    settings.post_count = post_count;
+    load_random_coefficients(decim, 17);
+    stimulus.delete();
+    add_tone(120 * decim, 250, 0.003, 30);
+    add_tone(60 * decim, 1800, 0.004, 60);
+    add_tone(20 * decim, 250, 0.003, 30);
+    place_thresholds(settings, 20, 115, 125, 175);
+    first_fire(settings, fire_word, fire_output);
+    if (fire_word < 0 || fire_output + post_count >= RECORD_ENTRIES) fail($sformatf("bench: %s stimulus fires at output %0d", what, fire_output));
+
+    // Hold adc_valid low right after the last word of the qualifying sample
+    if (gap_after) begin
+      gap_word = fire_word + 1;
+      gap_cycles = rng.range(10, 16);
+    end
+    configure(settings);
+    enable_path();
+    start_segment();
+    progress($sformatf("%s: qualifying sample is output %0d, POST_COUNT %0d", what, fire_output, post_count));
+    play(gaps, 100);
+    if (gap_cycles != 0) fail("bench: the gap after the qualifying sample was not driven");
+    gap_word = -1;
+    gap_cycles = 0;
+    check_accounting(what);
+
+    // Check the model's trigger entry and count, then the RTL's
+    if (model.trig_index != fire_output) fail($sformatf("model: trigger entry %0d, qualifying output %0d", model.trig_index, fire_output));
+    if (model.record_count != fire_output + post_count + 1) fail($sformatf("model: record count %0d", model.record_count));
+    check_status();
+
+    // Entries past the freeze keep the earlier run's samples
+    last_entry = fire_output + post_count;
+    for (int entry = fire_output - 3; entry <= last_entry + 4; entry++) read_record_entry((entry + RECORD_ENTRIES) % RECORD_ENTRIES);
+    disable_path();
+  endtask
+
+  task test_trigger_entry();
+    config_t settings;
+
+    // Fill the ring without a trigger so that every entry holds a known sample
+    settings = random_config(2);
+    settings.arm_level = 32'hFFFF_FFFF;
+    settings.zoom_shift = 17;
+    load_random_coefficients(2, 16);
+    configure(settings);
+    stimulus.delete();
+    add_tone(1100, 1200, 0.004, 200);
+    enable_path();
+    start_segment();
+    progress("filling the ring");
+    play(0, 100);
+    disable_path();
+    if (model.record_count != RECORD_ENTRIES) fail("bench: the ring was not filled");
+
+    trigger_entry_case(2, 0, 1'b0, 0, "D = 2 with adc_valid high");
+    trigger_entry_case(2, 0, 1'b1, 2, "D = 2 with a gap after the qualifying sample");
+    trigger_entry_case(16, 15, 1'b0, 5, "D = 16");
+  endtask
+
+  //--------------------------------------------------------------------------
+  task test_reset_read();
+    config_t settings;
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] expected_power;
+    bit error;
+    bit aborted;
+    bit spans_edge;
+    int entry;
+    int setups;
+    int answered;
+    int refused;
+    int slot_answered;
+    longint edges_before;
+
+    settings = random_config(2);
+    settings.smooth_k = 1;
+    settings.min_duration = 2;
+    settings.post_count = 6;
+    load_random_coefficients(2, 16);
+    stimulus.delete();
+    add_tone(40, 250, 0.003, 30);
+    add_tone(60, 1800, 0.004, 60);
+    place_thresholds(settings, 2, 18, 24, 48);
+    if (count_fires(settings) == 0) fail("bench: reset_read stimulus never fires");
+    configure(settings);
+    enable_path();
+    start_segment();
+
+    // Sweep a four-edge rst_n over the pclk cycles of a record read, with the path enabled
+    progress("four-edge rst_n between two pclk edges during a record read, data path enabled");
+    answered = 0;
+    refused = 0;
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_answered = 0;
+      for (int offset = 0; offset < 7; offset++) begin
+
+        // Freeze the record of this run, which also checks the restart on the APB configuration
+        play(0, 100);
+        if (!model.frozen) fail("bench: the record did not freeze");
+        check_accounting($sformatf("run before slot %0d offset %0d", slot, offset));
+        register_check(ADDR_STATUS);
+        register_check(ADDR_RECORD_COUNT);
+        read_record_entry(model.trig_index);
+
+        // Read an entry and pulse rst_n after the given pclk edge of the read
+        entry = rng.range(0, model.record_count - 1);
+        expected = record_iq_word(model.record_sample[entry]);
+        expected_power = model.record_power[entry];
+        register_write(ADDR_RECORD_INDEX, 32'(entry));
+        setups = apb_setups;
+        spans_edge = 1'b0;
+        fork
+          apb_transfer(1'b0, ADDR_RECORD_IQ, 32'd0, data, error, aborted);
+          begin
+            while (apb_setups == setups) @(negedge pins.clk);
+            repeat (slot + 1) @(posedge pins.pclk);
+            repeat (offset + 1) @(negedge pins.clk);
+            edges_before = pclk_edges;
+            pins.rst_n = 1'b0;
+            repeat (4) @(negedge pins.clk);
+            pins.rst_n = 1'b1;
+            spans_edge = pclk_edges != edges_before;
+          end
+        join
+        if (spans_edge) fail("bench: the reset pulse spans a pclk edge");
+        if (aborted) fail("bench: the record read was abandoned");
+        if (error) begin
+          if (data !== 32'd0) fail($sformatf("refused record read at slot %0d offset %0d returned 0x%08h", slot, offset, data));
+          regs.record_p_known = 1'b0;
+          refused++;
+        end else begin
+          if (data !== expected) fail($sformatf("record read across a four-edge reset at slot %0d offset %0d: entry %0d 0x%08h, expected 0x%08h",
+                                                slot, offset, entry, data, expected));
+          regs.record_p = expected_power;
+          regs.record_p_known = 1'b1;
+          register_check(ADDR_RECORD_P);
+          answered++;
+          slot_answered++;
+        end
+
+        // The path restarts at once, because CTRL.ENABLE is still 1
+        wait_state(1'b1, 1'b0);
+        register_check(ADDR_FTW);
+      end
+      progress($sformatf("pulse after pclk edge %0d of the read: %0d of 7 reads answered, the rest refused", slot + 1, slot_answered));
+    end
+    progress($sformatf("of 28 reads across the reset %0d were answered and %0d refused", answered, refused));
+    if (answered == 0 || refused == 0) fail("the four-edge resets did not cover both outcomes");
+
+    // The last restart runs to a freeze against the model
+    play(0, 100);
+    check_accounting("after the last reset");
+    check_status();
+    read_record_entry(model.trig_index);
+    disable_path();
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Play the stimulus and hold out_ready low over the last outputs, so that two stay held
+  task play_and_hold();
+    longint start;
+    stimulus_next = 0;
+    gap_percent = 0;
+    ready_percent = 100;
+    adc_play = 1'b1;
+    while (stimulus_next < stimulus.size() - 12) @(negedge pins.clk);
+    ready_percent = 0;
+    while (stimulus_next < stimulus.size()) @(negedge pins.clk);
+    adc_play = 1'b0;
+    start = cycle;
+    while ((pending.size() > 0 || trig_expected.size() > 0) && cycle - start < LATENCY_LIMIT) @(negedge pins.clk);
+    wait_cycles(4);
+    if (stream.held.size() != 2) fail($sformatf("bench: %0d samples held, expected 2", stream.held.size()));
+  endtask
+
+  // Held samples stay on the port after a stop and DRAINED reads 0 until they are taken
+  task check_held_across_stop(string what);
+    logic [31:0] data;
+    sample_t first;
+    first = stream.head();
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      read_state(data);
+      if (data[0] !== 1'b0) fail($sformatf("STATE.RUNNING reads 1 after %s", what));
+      if (data[2] !== 1'b0) fail($sformatf("STATE.DRAINED reads 1 with two samples held after %s", what));
+    end
+    wait_cycles(20);
+    if (pins.out_valid !== 1'b1 || pins.out_i !== first.i || pins.out_q !== first.q) fail($sformatf("held sample not on the port after %s", what));
+    progress($sformatf("held samples and DRAINED checked after %s", what));
+
+    // Take them and wait for DRAINED
+    ready_percent = 100;
+    wait_cycles(4);
+    if (stream.valid()) fail("bench: held samples were not taken");
+    wait_drained(10, $sformatf("after the held samples were taken (%s)", what));
+    read_state(data);
+    if (data[2] !== 1'b1) fail($sformatf("STATE.DRAINED fell back to 0 after %s", what));
+  endtask
+
+  task test_stream_disable();
+    config_t settings;
+    config_t retuned;
+    sample_t new_band[$];
+    sample_t old_band[$];
+    sample_t old_sample;
+    int differ;
+
+    settings = random_config(2);
+    settings.smooth_k = 1;
+    settings.post_count = 10;
+    load_random_coefficients(2, 17);
+    stimulus.delete();
+    add_tone(100, 250, 0.003, 30);
+    add_tone(100, 1600, 0.004, 60);
+    place_thresholds(settings, 10, 45, 60, 95);
+    configure(settings);
+
+    // Clear CTRL.ENABLE with two samples held
+    progress("CTRL.ENABLE cleared with two samples held");
+    enable_path();
+    start_segment();
+    play_and_hold();
+    check_status();
+    disable_path();
+    check_held_across_stop("the CTRL write");
+    check_status();
+
+    // The same with a presetn pulse, with nothing left in the filters
+    progress("presetn pulsed with two samples held");
+    enable_path();
+    start_segment();
+    play_and_hold();
+    pulse_apb_reset(5);
+    stop_window = 1'b0;
+    wait_state(1'b0, 1'b0);
+    running = 1'b0;
+    idle_noise = 1'b1;
+    halt_streams();
+    check_held_across_stop("presetn");
+    check_status();
+
+    // Wait for DRAINED, retune and enable: the first samples are the new band's
+    progress("retune after STATE.DRAINED");
+    configure(settings);
+    enable_path();
+    start_segment();
+    play_and_hold();
+    disable_path();
+    ready_percent = 100;
+    wait_drained(10, "before the retune");
+    retuned = settings;
+    retuned.ftw = settings.ftw + 32'h0300_0000;
+    configure(retuned);
+    first_outputs(retuned, 8, new_band);
+    first_outputs(settings, 8, old_band);
+    differ = 0;
+    foreach (new_band[index]) if (new_band[index].i != old_band[index].i || new_band[index].q != old_band[index].q) differ++;
+    if (differ == 0) fail("bench: the old and the new band give the same first samples");
+    enable_path();
+    start_segment();
+    taken_log.delete();
+    log_taken = 1'b1;
+    play(0, 100);
+    log_taken = 1'b0;
+    if (taken_log.size() < new_band.size()) fail("bench: too few samples after the retune");
+    foreach (new_band[index]) begin
+      if (index < taken_log.size() && (taken_log[index].i != new_band[index].i || taken_log[index].q != new_band[index].q))
+        fail($sformatf("sample %0d after the retune: I %0d Q %0d, expected the new band's I %0d Q %0d",
+                       index, taken_log[index].i, taken_log[index].q, new_band[index].i, new_band[index].q));
+    end
+    check_accounting("retuned run");
+    check_status();
+
+    // An old sample still held at the enable leaves ahead of the new run's samples
+    progress("enable with one sample of the last run held");
+    play_and_hold();
+    disable_path();
+    take_requests = 1;
+    wait_cycles(4);
+    if (stream.held.size() != 1) fail("bench: one sample expected held");
+    old_sample = stream.head();
+    enable_path();
+    start_segment();
+    taken_log.delete();
+    log_taken = 1'b1;
+    stimulus_next = 0;
+    ready_percent = 0;
+    adc_play = 1'b1;
+    while (stream.held.size() < 2 && stimulus_next < stimulus.size()) @(negedge pins.clk);
+    ready_percent = 100;
+    drain();
+    log_taken = 1'b0;
+    if (taken_log.size() < 2 || taken_log[0].i != old_sample.i || taken_log[0].q != old_sample.q
+        || taken_log[1].i != new_band[0].i || taken_log[1].q != new_band[0].q)
+      fail("the held sample of the last run did not leave ahead of the new run's first sample");
+    check_accounting("run after an enable with a held sample");
+    check_status();
+    disable_path();
+  endtask
+
   function new(virtual pingtung_ddc_pins bench_pins);
     pins = bench_pins;
   endfunction
@@ -1890,10 +2480,22 @@ class pingtung_ddc_bench;
     edge_adc_valid = pins.adc_valid;
     edge_adc_data = pins.adc_data;
     edge_out_ready = pins.out_ready;
+
+    // Count the edges of rst_n for the valid/ready rule
+    if (pins.rst_n !== 1'b1) begin
+      rule_low_edges++;
+      rule_high_edges = 0;
+      if (rule_low_edges >= 3) reset_acted = 1'b1;
+    end else begin
+      if (rule_low_edges > 0) rule_last_low = rule_low_edges;
+      rule_low_edges = 0;
+      if (rule_high_edges < 1000000) rule_high_edges++;
+    end
   endfunction
 
   // APB reset monitor
   function void capture_pclk_edge();
+    pclk_edges++;
     if (!pins.presetn) begin
       if (preset_low_edges < 1000000) preset_low_edges++;
     end else begin
@@ -1905,14 +2507,59 @@ class pingtung_ddc_bench;
     if (preset_low_edges >= 3 && pins.pready !== 1'b0) fail("pready high while presetn is low");
   endfunction
 
-  task run();
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    rng = new(longint'(seed));
+  // Split a comma-separated plusarg value
+  function void split_list(string text, ref string items[$]);
+    int first;
+    items.delete();
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index == text.len() || text[index] == ",") begin
+        if (index > first) items.push_back(text.substr(first, index - 1));
+        first = index + 1;
+      end
+    end
+  endfunction
+
+  // Return the bench to its state at time zero, for the next test of a list
+  function void fresh_state();
+    running = 1'b0;
+    stop_window = 1'b0;
+    stopped = 1'b0;
+    status_known = 1'b0;
+    armed_known = 1'b0;
+    clk_running = 1'b0;
+    core_in_reset = 1'b0;
+    latency = 0;
+    pending.delete();
+    trig_expected.delete();
+    last_fire_zoom_edge = -1;
+    trig_latency_seen = -1;
+    trig_seen = 0;
+    delivered = 0;
+    first_taken = -1;
+    last_taken = -1;
+    words_counted = 0;
+    segment_delivered_base = 0;
+    segment_words_base = 0;
+    restart_delivered = 0;
+    stimulus.delete();
+    stimulus_next = 0;
+    adc_play = 1'b0;
+    gap_percent = 0;
+    idle_noise = 1'b0;
+    ready_percent = 100;
+    stall_requests = 0;
+    take_requests = 0;
+    gap_word = -1;
+    gap_cycles = 0;
+    loop_from = -1;
+    log_taken = 1'b0;
+    taken_log.delete();
+    stopped_streams.delete();
     stream = new();
-    $display("test %s, seed %0d", test_name, seed);
-    model_self_check();
-    power_up();
+  endfunction
+
+  task run_test();
     case (test_name)
       "workload": test_workload();
       "decim256": test_decim256();
@@ -1926,8 +2573,41 @@ class pingtung_ddc_bench;
       "apb_reset": test_apb_reset();
       "record_reset": test_record_reset();
       "mixed": test_mixed();
+      "record_rearm": test_record_rearm();
+      "trigger_entry": test_trigger_entry();
+      "reset_read": test_reset_read();
+      "stream_disable": test_stream_disable();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // A list of tests runs them one after another, each from a fresh power-up with its own seed
+  task run();
+    string test_text;
+    string seed_text;
+    string names[$];
+    string seeds[$];
+    test_text = "workload";
+    seed_text = "1";
+    void'($value$plusargs("test=%s", test_text));
+    void'($value$plusargs("seed=%s", seed_text));
+    split_list(test_text, names);
+    split_list(seed_text, seeds);
+    if (names.size() == 0) fail("no test named");
+    foreach (names[index]) begin
+      test_name = names[index];
+      seed = (index < seeds.size()) ? seeds[index].atoi() : 1;
+      if (index > 0) begin
+        $display("test %s: %0d outputs, %0d triggers, %0d cycles", names[index - 1], delivered, trig_seen, cycle);
+        fresh_state();
+      end
+      rng = new(longint'(seed));
+      if (index == 0) stream = new();
+      $display("test %s, seed %0d", test_name, seed);
+      if (index == 0) model_self_check();
+      power_up(index > 0);
+      run_test();
+    end
     finish_run();
   endtask
 endclass
