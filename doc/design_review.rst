@@ -2,9 +2,10 @@ Pingtung-DDC design review
 ==========================
 
 The plan was reviewed before design work, against the requirements and the
-plan alone, and a second time later, which gave R18 to R21. Each finding below gives the failing case, its severity, the
-fix that the design carries, and the test or run that covers it. A row whose
-last column says "open" is not covered yet.
+plan alone, and a second time later, which gave R18 to R21. Each finding
+below gives the failing case, its severity, the fix that the design carries,
+and the test or run that covers it. A row whose last column says "open" is
+not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -139,11 +140,14 @@ last column says "open" is not covered yet.
        pins leaves a router violation and the layout cannot pass routing,
        DRC or LVS.
      - serious
-     - Open. Upright, the macro needs a core over 84 um tall, which a 5:1
-       outline gives only at about 28% utilization. The architecture must
-       choose between that outline, a lower height for the memory (two
-       macros), or another macro view.
-     - sign-off routing, drc and lvs (runs/signoff-2.rst)
+     - The macro stands upright at the east end of the zoom column, pins
+       facing west, and the core is 84.24 um tall. The die grows to
+       442.8 x 88.56 um and the starting utilization falls to 27.8%,
+       against the requirements' 53%, which stays open. A lower macro was
+       not taken because the requirements fix one 256x128 coefficient
+       memory.
+     - sign-off routing, drc and lvs; ``make check-floorplan`` holds the
+       orientation and the core height
    * - R18
      - At D = 2 the trigger fires, the record freezes, S falls below the
        rearm level and the trigger arms and fires again while software

@@ -10,11 +10,10 @@ are given in the Pingtung-DDC interface document.
 Outline
 -------
 
-The die is 324.000 x 64.800 um (5.000:1), with the core 2.16 um inside it on
-every side. The outline follows from the first full synthesis at 53%
-utilization of cells, taps and macros over the core, with every flop counted
-at its scan flop's size. It is larger than the plan's first estimate of 305 x
-61 um because the design has 7,549 registers against about 5,600 planned.
+The die is 442.800 x 88.560 um (5.000:1), with the core 2.16 um inside it on
+every side. Its height is set by the coefficient macro, which must stand
+upright and is 84.0 um tall (Pingtung-DDC specification, section Floorplan).
+The cells, taps and macros fill 27.8% of the core at the start.
 
 Pins
 ----

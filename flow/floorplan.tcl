@@ -34,12 +34,17 @@ set tap [[ord::get_db] findMaster $tap_master]
 set tap_area [expr {[to_um [$tap getWidth]] * [to_um [$tap getHeight]]}]
 puts [format "flow: %d cells of %.1f um2 with scan, macros %.1f um2" $cell_count $cell_area $macro_area]
 
-# Size the core from the utilization target, counting the taps of a first estimate, then make the die 5:1
+# Size the core from the utilization target, counting the taps of a first estimate, then make the die 5:1.
+# The coefficient macro must stand upright, because turned on its side its pins lie under its own M4
+# obstruction, so the core is never shorter than that macro.
+set master [[ord::get_db] findMaster [lindex $coefficient_macro 0]]
+set core_height_min [expr {ceil([to_um [$master getHeight]] / (2 * $row_height)) * 2 * $row_height}]
 set core_target [expr {($cell_area + $macro_area) / $utilization}]
 for {set round 0} {$round < 3} {incr round} {
   set b [expr {2.0 * $core_margin * ($die_aspect - 1.0)}]
   set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
   set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
+  set core_height [expr {max($core_height, $core_height_min)}]
   set die_height [expr {$core_height + 2 * $core_margin}]
   set die_width [expr {$die_aspect * $die_height}]
   set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]
@@ -59,8 +64,9 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 [to_um $die_w] [to_um $die_h]] \
   -core_area [list [to_um $margin_x] [to_um $margin_y] [to_um [expr {$margin_x + $core_w}]] [to_um [expr {$margin_y + $core_h}]]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, %d rows" \
-  [to_um $die_w] [to_um $die_h] [to_um $core_w] [to_um $core_h] $rows]
+puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, %d rows, %.1f%% planned utilization" \
+  [to_um $die_w] [to_um $die_h] [to_um $core_w] [to_um $core_h] $rows \
+  [expr {100.0 * ($cell_area + $macro_area + $taps * $tap_area) / [to_um [to_um [expr {$core_w * $core_h}]]]}]]
 
 set core [$block getCoreArea]
 set core_x1 [to_um [$core xMin]]
@@ -96,14 +102,14 @@ proc snap {value pitch {offset 0.0}} {
   return [expr {floor(($value - $offset) / $pitch + 1e-9) * $pitch + $offset}]
 }
 
-# Place the coefficient macro on its side along the north edge, over the middle of the zoom column, pins facing south
+# Place the coefficient macro upright at the east end of the zoom column, pins facing west to the MACs.
+# Its west edge sits on an odd multiple of 0.216 um, half an M5 track off, as the delay banks' do.
 set master [[[$block findInst $coefficient] getMaster] getName]
-set macro_w [to_um [[[ord::get_db] findMaster $master] getHeight]]
-set macro_h [to_um [[[ord::get_db] findMaster $master] getWidth]]
-set x [snap [expr {($zoom_x1 + $zoom_x2 - $macro_w) / 2}] 0.048 0.024]
-set y [snap [expr {$core_y2 - $macro_h}] 0.048]
+set macro_w [to_um [[[ord::get_db] findMaster $master] getWidth]]
+set x [snap [expr {$zoom_x2 - $macro_w}] 0.432 0.216]
+set y [expr {ceil(($core_y1 - 1e-9) / 0.048) * 0.048}]
 place_macro -macro_name $coefficient -location [list $x $y] -orientation $coefficient_orient -exact
-set coefficient_box [list $x $y [expr {$x + $macro_w}] [expr {$y + $macro_h}]]
+set zoom_x2 $x
 
 # Place the delay banks upright along the south edge, one beside each MAC, spread over the zoom column
 set master [[[$block findInst [lindex $banks 0]] getMaster] getName]
@@ -119,7 +125,6 @@ foreach bank $banks {
   place_macro -macro_name $bank -location [list $x $y] -orientation $delay_bank_orient -exact
   incr index
 }
-set bank_top [expr {$y + $bank_h}]
 
 # Place the record macros in the north-west corner, pins facing east, with a channel for the first one's pins
 set master [[[$block findInst [lindex $records 0]] getMaster] getName]
@@ -164,11 +169,6 @@ foreach row [$block getRows] {
   }
 }
 puts "flow: [llength [$block getRows]] rows, $dropped without a tap dropped"
-
-# Cap the density in the band between the coefficient macro and the delay banks
-lassign $coefficient_box cx1 cy1 cx2 cy2
-create_blockage -region [list [expr {$cx1 - $macro_halo}] [expr {$bank_top + $macro_halo}] \
-  [expr {$cx2 + $macro_halo}] [expr {$cy1 - $macro_halo}]] -max_density $band_max_density
 
 # Place the pins edge by edge in their documented order
 set die [$block getDieArea]

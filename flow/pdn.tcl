@@ -27,18 +27,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Join the upright macros' M4 stripes to the M5 straps
-define_pdn_grid -name upright_macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
+# Join the macros' M4 stripes to the M5 straps
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 R180 MX MY} \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid upright_macros -layers {M4 M5}
-
-# Join the turned coefficient macro's M4 stripes, which run north-south, to M6 straps laid across it
-define_pdn_grid -name turned_macros -voltage_domains CORE -macro -default -orient {R90 R270 MXR90 MYR90} \
-  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_stripe -grid turned_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid turned_macros -layers {M4 M6}
-add_pdn_connect -grid turned_macros -layers {M5 M6}
-add_pdn_connect -grid turned_macros -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 

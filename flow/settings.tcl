@@ -24,14 +24,13 @@ set core_margin 2.16
 set macro_halo 2.0
 set column_control 0.20
 set column_zoom 0.62
-set band_max_density 50
 
 # Macros, found by master and instance name
 set coefficient_macro {fakeram_256x128 *}
 set delay_bank_macro {fakeregfile_128x64 *}
 set record_macro {fakeram_256x64 *}
 set delay_banks 4
-set coefficient_orient R90
+set coefficient_orient R0
 set delay_bank_orient R0
 set record_orient MY
 set record_gap 4.32

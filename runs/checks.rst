@@ -45,6 +45,10 @@ repository.
    * - ``scripts/check_floorplan.tcl``
      - settings with the ADC pins on the north edge; no DEF named
      - both the settings and the pin checks fail; fails on the missing input
+   * - ``scripts/check_floorplan.tcl``, core size
+     - a floorplan sized at 25% utilization (core 89.10 um tall)
+     - "core_size: FAIL 23.5% of the core, target 53%, core 89.100 um
+       tall, 84.240 um holds the coefficient macro upright"
    * - Global route overflow gate
      - obstructions on M2 to M7 over x = 150 to 170 um
      - overflow of 20,156 tracks, exit 1

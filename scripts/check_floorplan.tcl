@@ -42,7 +42,7 @@ proc check_targets {} {
     && $grid_pin_layer eq "M9"}] "signals up to $top_signal_layer ($signal_layers), supply pins on $grid_pin_layer"
   result settings_chains [expr {[llength $scan_clocks] == 8 && [lsearch -all $scan_clocks clk] eq {0 1 2 3 4 5 6}
     && [lindex $scan_clocks 7] eq "pclk"}] "chains on $scan_clocks"
-  result settings_orientation [expr {$coefficient_orient eq "R90" && $delay_bank_orient in {R0 MY}
+  result settings_orientation [expr {$coefficient_orient eq "R0" && $delay_bank_orient in {R0 MY}
     && $record_orient eq "MY"}] "coefficient $coefficient_orient, banks $delay_bank_orient, records $record_orient"
   result settings_banks [expr {$delay_banks == 4}] "$delay_banks delay banks"
 
@@ -80,7 +80,7 @@ proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnit
 
 # The placed design, held against the settings
 proc check_design {} {
-  global utilization macro_halo pin_groups top_signal_layer scan_clocks synchronizer_first_stage
+  global utilization row_height macro_halo pin_groups top_signal_layer scan_clocks synchronizer_first_stage
   global coefficient_orient delay_bank_orient record_orient delay_banks column_control column_zoom die_aspect
   set block [ord::get_db_block]
   set die [$block getDieArea]
@@ -105,7 +105,15 @@ proc check_design {} {
   }
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set used [expr {$area / $core_area}]
-  result utilization [expr {abs($used - $utilization) <= 0.03}] [format "%.1f%% of the core, target %.0f%%" [expr {100 * $used}] [expr {100 * $utilization}]]
+  set coefficient_height 0.0
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128"} { set coefficient_height [um [[$inst getMaster] getHeight]] }
+  }
+  set least_height [expr {ceil($coefficient_height / (2 * $row_height) - 1e-9) * 2 * $row_height}]
+  set set_by_macro [expr {abs([um [$core dy]] - $least_height) < 1e-3}]
+  result core_size [expr {abs($used - $utilization) <= 0.03 || ($set_by_macro && $used < $utilization)}] \
+    [format "%.1f%% of the core, target %.0f%%, core %.3f um tall, %.3f um holds the coefficient macro upright" \
+      [expr {100 * $used}] [expr {100 * $utilization}] [um [$core dy]] $least_height]
 
   # Macros: orientation, place and the side their pins face
   set banks {}
@@ -124,10 +132,10 @@ proc check_design {} {
   set zoom_x2 [expr {$core_x1 + $column_zoom * $core_w}]
   foreach inst $coefficient {
     set box [$inst getBBox]
-    set middle [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-    result coefficient_macro [expr {[$inst getOrient] eq $coefficient_orient && [pin_side $inst] eq "south"
-      && $core_y2 - [um [$box yMax]] < 0.5 && abs($middle - ($zoom_x1 + $zoom_x2) / 2) < 5.0}] \
-      "[$inst getOrient], pins [pin_side $inst], top [format %.2f [um [$box yMax]]] of [format %.2f $core_y2], middle [format %.1f $middle]"
+    result coefficient_macro [expr {[$inst getOrient] eq $coefficient_orient && [pin_side $inst] eq "west"
+      && [um [$box yMin]] - $core_y1 < 0.5 && [um [$box xMax]] <= $zoom_x2 && $zoom_x2 - [um [$box xMax]] < 1.0}] \
+      "[$inst getOrient], pins [pin_side $inst], bottom [format %.2f [um [$box yMin]]] at [format %.2f $core_y1],\
+      east edge [format %.2f [um [$box xMax]]] at the zoom column's end [format %.2f $zoom_x2]"
   }
   set bank_ok 1
   set detail {}
