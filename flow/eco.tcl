@@ -47,6 +47,78 @@ proc write_outputs {output} {
   write_verilog -include_pwr_gnd ${output}_power.v
 }
 
+# Signal nets named by the checker's markers in a report, and with neighbours, the nets of every cell
+# and macro pin within reach of a marker
+proc marker_nets {report {reach 0.0}} {
+  set nets {}
+  if {![file exists $report]} { return $nets }
+  set handle [open $report]
+  set boxes {}
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*srcs:} $line]} {
+      foreach {-> name} [regexp -all -inline {net:(\S+)} $line] {
+        add_signal_net nets [$::block findNet [string map {\\ {}} $name]]
+      }
+    }
+    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [list $x1 $y1 $x2 $y2]
+    }
+  }
+  close $handle
+  if {$reach <= 0.0} { return $nets }
+  set dbu [$::block getDefUnits]
+  foreach box $boxes {
+    lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+    set margin [expr {round($reach * $dbu)}]
+    set window [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]]
+    foreach inst [$::block getInsts] {
+      if {![overlaps $window [$inst getBBox]]} continue
+      foreach iterm [$inst getITerms] {
+        if {[[$inst getMaster] isBlock] && ![overlaps $window [$iterm getBBox]]} continue
+        add_signal_net nets [$iterm getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc overlaps {window box} {
+  lassign $window x1 y1 x2 y2
+  expr {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1}
+}
+
+proc add_signal_net {nets_name net} {
+  upvar $nets_name nets
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} { dict set nets [$net getName] $net }
+}
+
+# Route again the nets that the router left with markers, with their neighbours, up to three rounds
+# The detailed router can end with a few markers at a dense macro pin face. Routed afresh from new
+# guides, together with the nets around them, they find other tracks; alone, one was left open.
+for {set round 1} {$round <= 3} {incr round} {
+  set report $::env(REPORT_DIR)/eco_markers_$round.rpt
+  file delete -force $report
+  drt::check_drc -output_file $report
+  set nets [marker_nets $report [expr {1.5 * $round}]]
+  if {![dict size $nets]} break
+  puts "eco: round $round, [dict size [marker_nets $report]] nets with markers, [dict size $nets] with their neighbours"
+  global_route -start_incremental
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_markers_$round.rpt
+  detailed_route \
+    -bottom_routing_layer $bottom_signal_layer \
+    -top_routing_layer $top_signal_layer \
+    -output_drc $::env(REPORT_DIR)/eco_markers_route_$round.rpt \
+    -verbose 1
+}
+set report $::env(REPORT_DIR)/eco_markers_final.rpt
+file delete -force $report
+drt::check_drc -output_file $report
+puts "eco: markers left on [dict size [marker_nets $report]] nets"
+
 # Keep the routed design, and stop when nothing misses
 # The outputs are written ahead of extraction, which drops the router's patches.
 write_outputs $output
@@ -107,7 +179,7 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
 detailed_route \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer $bottom_signal_layer \
   -top_routing_layer $top_signal_layer \
   -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
   -verbose 1

@@ -91,7 +91,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
 
   # Route in detail
   detailed_route \
-    -bottom_routing_layer M1 \
+    -bottom_routing_layer $bottom_signal_layer \
     -top_routing_layer $top_signal_layer \
     -output_drc $::env(REPORT_DIR)/route_drc.rpt \
     -droute_end_iter 64 \

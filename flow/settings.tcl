@@ -50,7 +50,9 @@ set pin_groups [list \
   [list east 0.10 0.90 M4 [concat scan_en [bits scan_in 0 7] [bits scan_out 0 7]]]]
 
 # Routing
+# The detailed router keeps off M1 too: its patches on cell pins there left V0 narrower than M1.
 set signal_layers M2-M7
+set bottom_signal_layer M2
 set top_signal_layer M7
 
 # Power grid
