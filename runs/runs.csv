@@ -6,3 +6,6 @@ signoff-1,fc4678e,sign-off (whole),13.8,0,4.7,0,674,6718.7,55.5,"22 passed; gate
 signoff-2,1209479,sign-off (whole),61.2,0,7.2,0,688,6736.9,55.6,"25 passed; routing, drc, lvs failed, almost all at the rotated coefficient macro"
 vt-1,88677a6,Vt recovery on the routed design,35.0,0,24.4,0,522,6736.9,55.6,"flow's own timing on global routes; leakage at TT 0.0704 to 0.0279 mW, RVT 72.7% to 91.9%"
 signoff-3,88677a6,sign-off (whole),9.6,0,8.3,0,688,6736.9,55.6,"SIGNOFF OPEN: 25 passed; routing, drc, lvs open, almost all at the rotated coefficient macro"
+route-2a,07accda,ECO on routed design,9.5,0,5.8,0,6,6686.9,29.1,"coefficient macro upright in a 442.8 x 88.56 um die; 3 router markers at bank 3, 3 DRC markers V0.M1.AUX.3; LVS clean"
+route-2b,21e2cc3,ECO on routed design,,0,,0,0,6686.9,29.1,"router from M2 and marker nets rerouted with their neighbours; routing, DRC (two draws) and LVS clean"
+signoff-4,21e2cc3,sign-off (whole),9.8,0,5.3,0,0,6686.9,29.1,"SIGNOFF PASS: 28 passed; ADC pins still over 0.625 to 0.995"
