@@ -32,7 +32,7 @@ one. The spans are shares of the core's length or height.
      - Layer
      - Order
    * - south
-     - 0.625 to 0.995
+     - 0.635 to 0.715
      - M5
      - ``adc_valid``, ``adc_data[0]`` to ``adc_data[47]``
    * - south
@@ -57,8 +57,8 @@ one. The spans are shares of the core's length or height.
      - ``scan_en``, ``scan_in[0]`` to ``scan_in[7]``, ``scan_out[0]`` to
        ``scan_out[7]``
 
-Signals use M1 to M7. M8 and M9 belong to the top's power mesh over the
-block.
+Signal wires use M2 to M7, and M1 only inside the cells. M8 and M9 belong
+to the top's power mesh over the block.
 
 Supplies
 --------

@@ -42,7 +42,7 @@ proc bits {name low high} {
   return $names
 }
 set pin_groups [list \
-  [list south 0.625 0.995 M5 [concat adc_valid [bits adc_data 0 47]]] \
+  [list south 0.635 0.715 M5 [concat adc_valid [bits adc_data 0 47]]] \
   [list south 0.497 0.503 M5 {clk rst_n}] \
   [list north 0.205 0.265 M5 [concat out_valid out_ready [bits out_i 0 15] [bits out_q 0 15]]] \
   [list west 0.02 0.26 M4 [concat pclk presetn psel penable pwrite [bits paddr 0 11] [bits pwdata 0 31] \
