@@ -130,8 +130,8 @@ not covered yet.
        800 to 1,600 hold buffers at their pins.
      - minor
      - Room kept beside the macro pins and counted in the cell budget.
-     - hold slack at FF in sign-off (runs/signoff-2.rst); the flow inserts
-       about 3,600 hold buffers, over the plan's estimate
+     - hold slack at FF in sign-off (runs/signoff-5.rst); the flow inserts
+       about 3,000 hold buffers, over the plan's estimate
    * - R17
      - Found at routing, after the review: the rotated coefficient macro's
        pins are 0.024 um squares on M4 under an M4 obstruction that covers

@@ -9,3 +9,4 @@ signoff-3,88677a6,sign-off (whole),9.6,0,8.3,0,688,6736.9,55.6,"SIGNOFF OPEN: 25
 route-2a,07accda,ECO on routed design,9.5,0,5.8,0,6,6686.9,29.1,"coefficient macro upright in a 442.8 x 88.56 um die; 3 router markers at bank 3, 3 DRC markers V0.M1.AUX.3; LVS clean"
 route-2b,21e2cc3,ECO on routed design,,0,,0,0,6686.9,29.1,"router from M2 and marker nets rerouted with their neighbours; routing, DRC (two draws) and LVS clean"
 signoff-4,21e2cc3,sign-off (whole),9.8,0,5.3,0,0,6686.9,29.1,"SIGNOFF PASS: 28 passed; ADC pins still over 0.625 to 0.995"
+signoff-5,917e716,sign-off (whole),8.7,0,6.7,0,0,6691.3,29.1,"SIGNOFF PASS: 28 passed; ADC pins over 0.635 to 0.715; placed utilization 28.0% against 53%"
