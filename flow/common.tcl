@@ -58,8 +58,7 @@ proc set_route_adjustments {} {
   global delay_bank_macro macro_halo
   # Hold back a quarter of M2 to M4 for the detailed router
   # Those layers reach the cells' pins. M5 to M7 reach none, so a tenth is held
-  # back there: a flat 0.25 left 89 tracks of overflow on M6 in the middle band,
-  # and 0.15 on M5 to M7 still left 2.
+  # back there.
   set_global_routing_layer_adjustment M2-M4 0.25
   set_global_routing_layer_adjustment M5-M7 0.10
 

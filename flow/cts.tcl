@@ -126,7 +126,7 @@ foreach entry $macro_clock_pins {
 # Space the trunk nets
 # Double spacing halves the trunk's coupling, so switching signals beside it
 # cannot move the edge at the port registers. Leaf nets keep the default rule
-# to save tracks in the crowded middle band. The width stays at the minimum,
+# to save tracks beside the macro pin faces. The width stays at the minimum,
 # because the kit's cut and width tables have no wider clock wire.
 create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set clock_source_net [get_full_name [get_nets -of_objects [get_ports clk]]]
