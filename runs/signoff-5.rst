@@ -53,3 +53,10 @@ arrival at SS and 11.4 ps at FF. The DRC deck ran on 81 of the 405 windows.
 Run time on the machine: 11 minutes for the flow from synthesis to GDS on 8
 threads, 2.5 for the Vt recovery and 20 for the sign-off command on 12
 cores. The command's lines and the make summary are in signoff-5.txt.
+
+``make signoff`` on a fresh clone of commit 9d63a76, whose changes after
+917e716 touch only comments and documents, rebuilt the same layout and gave
+the same verdict and figures. Its record check passed against
+runs/signoff.csv, and its lock check had nothing to compare, since the clone
+stood outside the project's folder. The build took 6 minutes on 8 threads and
+the sign-off command 29 minutes on 8 cores.
