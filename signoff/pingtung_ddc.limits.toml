@@ -12,9 +12,7 @@ top_layer = "M7"                    # signals on M1 to M7
 top_supply_layer = "M9"             # M8 and M9 carry the chip's supply
 
 [power]
-macro_mw.fakeregfile_128x64 = 2.0   # each delay-line bank
-macro_mw.fakeram_256x128 = 2.5      # coefficient memory
-macro_mw.fakeram_256x64 = 1.2       # each record memory
+macro_mw.fakeregfile_128x64 = 2.0   # each delay-line bank; the coefficient and record memories are charged in each variant's file
 
 # Clocks: functional mode
 [[timing.clock]]

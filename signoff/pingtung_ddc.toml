@@ -1,6 +1,7 @@
 # Pingtung-DDC sign-off configuration
 
-include = "signoff/pingtung_ddc.limits.toml"
+# The limits common to both variants, then the variant's own memory charges
+include = ["signoff/pingtung_ddc.limits.toml", "signoff/pingtung_ddc-$variant.limits.toml"]
 name = "pingtung_ddc-$variant"
 design = "designs/$variant.json"
 
