@@ -85,32 +85,67 @@ report_slack "routed"
 report_mix "routed"
 set leakage_before [report_leakage "routed"]
 
-# Hold each corner to the margins, or to its routed figure where that is lower
-# A corner that starts under a margin may then not get worse, in worst or total slack. Estimated
-# wires get a wider setup margin: after a recovery on them, near-critical setup slack read up to
-# 27 ps above sign-off's, in the squarers of the envelope unit.
-set setup_margin [expr {$parasitics eq "estimated parasitics" ? 35.0 : 5.0}]
+# Floors that no batch of swaps may break
+# Setup at the slow corner is held per endpoint: no endpoint may fall below the smaller of its slack
+# before the stage and 2% of the clock period. The macros' slow timing is the typical view derated,
+# so that margin is worth more than the leakage that a swap saves. Estimated wires get a wider floor:
+# after a recovery on them, near-critical setup slack read up to 27 ps above sign-off's, in the
+# squarers of the envelope unit. The other figures are held per corner: each corner's worst and total
+# slack may not fall below the smaller of its routed figure and a margin (setup at the fast corner
+# 5 ps, hold 2 ps at both corners).
+set period [get_property [get_clocks clk] period]
+set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : 0.02 * $period}]
+puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller" $endpoint_floor]
+
+# Slow-corner setup slack of each endpoint under the floor, as a dictionary by pin name
+proc endpoints_under_floor {} {
+  set found [dict create]
+  foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $::endpoint_floor \
+    -group_path_count 1000000 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    set pin [get_full_name [$path_end pin]]
+    if {![dict exists $found $pin] || $slack < [dict get $found $pin]} { dict set found $pin $slack }
+  }
+  return $found
+}
+set routed_endpoints [endpoints_under_floor]
+puts "vt: [dict size $routed_endpoints] endpoints start under the floor, held at their routed slack"
+
+set setup_margin 5.0
 set hold_margin 2.0
 set floors {}
 dict for {corner figures} [slack_figures] {
   lassign $figures setup setup_total hold hold_total
-  dict set floors $corner [list [expr {min($setup_margin, $setup)}] $setup_total [expr {min($hold_margin, $hold)}] $hold_total]
+  set setup [expr {$corner eq "slow" ? $setup : min($setup_margin, $setup)}]
+  dict set floors $corner [list $setup $setup_total [expr {min($hold_margin, $hold)}] $hold_total]
   puts [format "vt: %s kept at setup slack %.1f ps and hold slack %.1f ps or more" $corner \
     [lindex [dict get $floors $corner] 0] [lindex [dict get $floors $corner] 2]]
 }
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
-set setup_floor [tcl::mathfunc::max {*}[lmap {corner floor} $floors {lindex $floor 0}]]
 set hold_floor [tcl::mathfunc::max {*}[lmap {corner floor} $floors {lindex $floor 2}]]
 
+# The endpoints that a swap has taken under their floor, as a list of pin, floor and slack
+proc endpoints_broken {} {
+  set broken {}
+  dict for {pin slack} [endpoints_under_floor] {
+    set floor [expr {[dict exists $::routed_endpoints $pin] ? [dict get $::routed_endpoints $pin] : $::endpoint_floor}]
+    if {$slack < $floor - 1e-3} { lappend broken [list $pin $floor $slack] }
+  }
+  return $broken
+}
+
 # Check the floors, and that no slew or capacitance limit is broken anew
-# An RVT cell drives less current than its twin, so a long net's slew can pass its limit.
+# An RVT cell drives less current than its twin, so a long net's slew can pass its limit. The slow
+# corner's worst setup slack is left to the endpoint check.
 proc timing_holds {} {
   dict for {corner figures} [slack_figures] {
-    foreach value $figures floor [dict get $::floors $corner] {
+    foreach value $figures floor [dict get $::floors $corner] index {0 1 2 3} {
+      if {$corner eq "slow" && $index == 0} continue
       if {$value < $floor - 1e-3} { return 0 }
     }
   }
+  if {[llength [endpoints_broken]]} { return 0 }
   return [expr {[sta::max_slew_violation_count] <= $::slew_violations
     && [sta::max_capacitance_violation_count] <= $::capacitance_violations}]
 }
@@ -217,7 +252,7 @@ while {[llength $pending] || [llength $queue]} {
   set passing {}
   foreach entry $batch {
     lassign [cell_slack [lindex $entry 0]] setup hold
-    if {$setup < $setup_floor || $hold < $hold_floor} {
+    if {$setup < $endpoint_floor || $hold < $hold_floor} {
       lappend failing $entry
     } else {
       lappend passing $entry
@@ -250,6 +285,8 @@ puts "vt: $swapped cells swapped to RVT in $batch_count batches, $given_up given
 # Time the result afresh, and stop if a floor is broken
 load_parasitics
 report_slack "recovered"
+puts [format "vt: %d endpoints under %.1f ps at slow setup, %d before; %d under their floor" \
+  [dict size [endpoints_under_floor]] $endpoint_floor [dict size $routed_endpoints] [llength [endpoints_broken]]]
 if {![timing_holds]} {
   file delete $unswapped_def
   error "the recovered design breaks a slack floor or an electrical limit"
