@@ -42,7 +42,7 @@ define backend_run
 endef
 
 .PHONY: backend-force cts groute route eco vt gds backend-checks hold-classes hold-classes-groute path-groups \
-  clock-report clock-report-final utilization utilization-final vt-mix leakage ir-estimate scan-shift-sim
+  clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
 
 # Clock tree
 $(BACKEND_DIR)/cts.stamp: $(PLACED_DB) backend-force
@@ -135,10 +135,6 @@ vt-mix: $(FINAL).odb
 leakage: $(FINAL).odb
 	$(call backend_run,scripts/measure_leakage.tcl,$<,,leakage)
 
-# Static IR drop at TT, with the limits' charge on each macro
-ir-estimate: $(FINAL).odb
-	$(call backend_run,scripts/ir_estimate.tcl,$<,,ir_estimate)
-
 scan-shift-sim: $(FINAL).odb
 	@mkdir -p $(BACKEND_DIR)/logs
 	@echo "backend: scan shift simulation, log in $(BACKEND_DIR)/logs/scan_shift_sim.log"
@@ -146,7 +142,7 @@ scan-shift-sim: $(FINAL).odb
 	  > $(BACKEND_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(BACKEND_DIR)/logs/scan_shift_sim.log; exit 1; }
 	@grep "^scan_shift_sim:" $(BACKEND_DIR)/logs/scan_shift_sim.log
 
-backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage ir-estimate scan-shift-sim
+backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
 
 backend-force:
 

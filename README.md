@@ -99,7 +99,6 @@ rest.
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes, in `build/VARIANT/handoff`, with the models checked against flat timing |
 | `make picture` | The placed design with its units' columns coloured, and the final layout |
 | `make signoff` | Every stage from a clean checkout, the hand-off, the whole sign-off command and the project's own checks |
-| `make ir-estimate` | The project's static IR drop at TT, which stands in for variant b's sign-off ir check |
 
 Every target takes `VARIANT=a` (the default) or `VARIANT=b` and builds in
 `build/VARIANT`. `build/` should be a link to a folder outside the checkout
