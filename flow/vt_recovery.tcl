@@ -85,17 +85,17 @@ report_slack "routed"
 report_mix "routed"
 set leakage_before [report_leakage "routed"]
 
-# Floors that no batch of swaps may break
-# Setup at the slow corner is held per endpoint: no endpoint may fall below the smaller of its slack
-# before the stage and 2% of the clock period. The macros' slow timing is the typical view derated,
-# so that margin is worth more than the leakage that a swap saves. Estimated wires get a wider floor:
-# after a recovery on them, near-critical setup slack read up to 27 ps above sign-off's, in the
-# squarers of the envelope unit. The other figures are held per corner: each corner's worst and total
-# slack may not fall below the smaller of its routed figure and a margin (setup at the fast corner
-# 5 ps, hold 2 ps at both corners).
+# Set the floors that no batch may break
+# Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's extraction read up to
+# 3.8 ps above sign-off at single endpoints, so it adds 4 ps to that figure. On estimated wires near-critical
+# slack read up to 27 ps high, in the envelope's squarers, so 35 ps is held there.
 set period [get_property [get_clocks clk] period]
-set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : 0.02 * $period}]
-puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller" $endpoint_floor]
+set specified_floor [expr {0.02 * $period}]
+set extraction_guard 4.0
+set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : $specified_floor + $extraction_guard}]
+puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller:\
+  %.1f ps, 2%% of the period, and %.1f ps for the stage's parasitics against sign-off's" $endpoint_floor $specified_floor \
+  [expr {$endpoint_floor - $specified_floor}]]
 
 # Slow-corner setup slack of each endpoint under the floor, as a dictionary by pin name
 proc endpoints_under_floor {} {
