@@ -86,12 +86,13 @@ report_mix "routed"
 set leakage_before [report_leakage "routed"]
 
 # Set the floors that no batch may break
-# Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's extraction read up to
-# 3.8 ps above sign-off at single endpoints, so it adds 4 ps to that figure. On estimated wires near-critical
-# slack read up to 27 ps high, in the envelope's squarers, so 35 ps is held there.
+# Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's timing read up to
+# 6.0 ps above sign-off at single endpoints after recovery, on the NCO lane offsets, so it adds 8 ps to that
+# figure. On estimated wires near-critical slack read up to 27 ps high, in the envelope's squarers, so 35 ps
+# is held there.
 set period [get_property [get_clocks clk] period]
 set specified_floor [expr {0.02 * $period}]
-set extraction_guard 4.0
+set extraction_guard 8.0
 set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : $specified_floor + $extraction_guard}]
 puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller:\
   %.1f ps, 2%% of the period, and %.1f ps for the stage's parasitics against sign-off's" $endpoint_floor $specified_floor \
