@@ -9,8 +9,8 @@ pingtung_ddc-a,exceptions,16
 pingtung_ddc-a,hold_slack_ns,0.007078
 pingtung_ddc-a,max_delays_ns,0.889
 pingtung_ddc-a,period_ns,0.889
-pingtung_ddc-a,power_mw,84.6888
-pingtung_ddc-a,setup_slack_ns,0.002001
+pingtung_ddc-a,power_mw,84.7393
+pingtung_ddc-a,setup_slack_ns,0.025459
 pingtung_ddc-a,synth_cells,42509
 pingtung_ddc-a,timed_endpoints,35300
 pingtung_ddc-a,wire_length_um,372890
@@ -21,10 +21,11 @@ pingtung_ddc-b,core_area_um2,20701.3
 pingtung_ddc-b,die_area_um2,22418.2
 pingtung_ddc-b,excepted_endpoints,1872
 pingtung_ddc-b,exceptions,16
-pingtung_ddc-b,hold_slack_ns,0.009126
+pingtung_ddc-b,hold_slack_ns,0.00926
 pingtung_ddc-b,max_delays_ns,0.889
 pingtung_ddc-b,period_ns,0.889
-pingtung_ddc-b,setup_slack_ns,0.007359
+pingtung_ddc-b,power_mw,86.2994
+pingtung_ddc-b,setup_slack_ns,0.018145
 pingtung_ddc-b,synth_cells,42430
 pingtung_ddc-b,timed_endpoints,35320
 pingtung_ddc-b,wire_length_um,302346
