@@ -31,7 +31,7 @@ export FLOW_VARIANT := $(VARIANT)
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
-.PHONY: synth floorplan pdn scan place early equivalence check-floorplan ci-flow ci function halfbands picture clean FORCE
+.PHONY: synth floorplan pdn scan place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -195,6 +195,11 @@ $(BUILD)/final.png: FORCE
 	  || { tail $(LOGS)/picture_final.log; exit 1; }
 
 picture: $(BUILD)/place_units.png $(BUILD)/final.png
+
+# Pictures for the documents, scaled to 1600 pixels wide
+doc-pictures: picture
+	magick $(BUILD)/final.png -resize 1600x -strip doc/layout_$(VARIANT).png
+	magick $(BUILD)/place_units.png -resize 1600x -strip doc/placement_$(VARIANT).png
 
 # ==== Hand-off views, reset check and full sign-off: begin ====
 
