@@ -115,10 +115,11 @@ repository.
      - variant b's placement against settings that move the NCO
        configuration copies into the control column
      - "columns: FAIL 128 of 41923 cells outside their column"
-   * - ``scripts/ir_estimate.tcl``
-     - a database without its M9 supply pins; the limit set to 0.1%
-     - "ir_estimate: FAIL, VDD has no pin shape on M9"; "FAIL, drop over
-       0.1%", exit 1 each (run ir-b)
+   * - ``scripts/check_vt_floor.py``
+     - variant a's layout of run vt-floor-2; a missing timing table
+     - "vt_floor: FAIL, 2 endpoints under their floor, 0 unmatched";
+       "vt_floor: FAIL, [Errno 2] No such file or directory", exit 1 each
+       (run vt-floor)
    * - ``scripts/drc_windows.py``
      - a folder without window clips
      - "drc_windows: FAIL, no window clips", exit 1 (run drc-b)

@@ -30,3 +30,10 @@ ir-b,ae11c3b,own IR estimate at TT,,,,,,,,"variant b: worst drop 18.18 mV (2.60%
 handoff-b,ae11c3b,hand-off views,,,,,,,,"variant b: every model port path within 1.71 ps of flat timing at SS and FF"
 release-a2,f7ee6b3,sign-off (whole),2.0,0,7.1,0,0,7443.0,30.6,"release 1.1, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; final DEF identical to release-1"
 release-b1,f7ee6b3,sign-off (whole),7.4,0,9.1,0,0,7262.3,54.2,"release 1.1, variant b, clean clone: SIGNOFF OPEN, 27 passed, power and ir open on tool rows; die 22,418 um2; IR estimate 2.60%"
+power-r11,9b06701,sign-off power and ir on release 1.1 layouts,,,,,,,,"per-variant charges: a 84.69 mW, VDD 1.947% (13.6 mV), VSS 1.772%; b 86.27 mW, VDD 1.913%, VSS 1.962% (13.7 mV); both pass"
+vt-floor-1,dbd997d,Vt recovery (whole sign-off),17.2,0,7.1,0,0,,,"floor 17.8 ps in the stage's timing: a +17.2 ps at sign-off, floor check fails at lane_offset[104]; b +18.3 ps"
+vt-floor-2,4488069,Vt recovery (whole sign-off),16.9,0,7.1,0,0,,,"floor plus 4 ps guard: a +16.9 ps at sign-off, floor check fails at lane_offset[108] and [104]; b +18.1 ps, SIGNOFF PASS"
+vt-floor-3,982184f,Vt recovery (whole sign-off),25.5,0,7.1,0,0,7443.0,31.9,"floor plus 8 ps guard: a +25.5 ps, SLVT 4.1%, leakage 0.0409 mW; b +18.1 ps, hold +9.3 ps, SLVT 3.4%, 0.0338 mW, SIGNOFF PASS; floor check passes on both"
+drc-r12,982184f,sign-off drc at seeds 1 to 3,,,,,0,,,"a: 0 markers at each seed, 174 of 405 windows; b: 0 markers, 106 of 238; every coefficient pin face reached"
+handoff-r12,982184f,hand-off views,,,,,,,,"a: models within 2.11 ps of flat timing; b: within 1.71 ps"
+release-b2,ce49c99,sign-off (whole),18.1,0,9.3,0,0,7262.3,54.2,"release 1.2, variant b, clean clone: SIGNOFF PASS, 29 passed, every project step passed; final DEF identical to vt-floor-3"
