@@ -37,3 +37,4 @@ vt-floor-3,982184f,Vt recovery (whole sign-off),25.5,0,7.1,0,0,7443.0,31.9,"floo
 drc-r12,982184f,sign-off drc at seeds 1 to 3,,,,,0,,,"a: 0 markers at each seed, 174 of 405 windows; b: 0 markers, 106 of 238; every coefficient pin face reached"
 handoff-r12,982184f,hand-off views,,,,,,,,"a: models within 2.11 ps of flat timing; b: within 1.71 ps"
 release-b2,ce49c99,sign-off (whole),18.1,0,9.3,0,0,7262.3,54.2,"release 1.2, variant b, clean clone: SIGNOFF PASS, 29 passed, every project step passed; final DEF identical to vt-floor-3"
+release-a3,ce49c99,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.2, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to vt-floor-3"
