@@ -7,7 +7,7 @@ five MACs per rail was reviewed on its own against the requirements, the
 specification and the floorplan, which gave R22 to R26. Derivative B, which
 holds the coefficient word in two 256x64 macros, brought R27 to R29 with its
 plan, and its own review against the requirements, the specification and its
-floorplan gave R30 to R35. Each finding
+floorplan gave R30 to R35. A review of release 1.1 gave R36. Each finding
 below gives the failing case, its severity, the fix that the design carries,
 and the test or run that covers it. A row whose last column says "open" is
 not covered yet.
@@ -259,14 +259,19 @@ not covered yet.
      - serious
      - The drc check runs at seeds 1, 2 and 3 on each release layout, and
        the windows that the draws covered together are recorded.
-     - run drc-b: the drc check at seeds 1 to 3 on variant b's final layout
+     - run drc-b: the drc check at seeds 1 to 3 on variant b's final layout;
+       run drc-r12: the same on both variants' final layouts of release 1.2
    * - R29
      - The locked per-macro power charges the pair of ``fakeram_256x64``
        2.4 mW against the requirements' 2.5 mW for the coefficient memory.
      - minor
-     - The IR-drop figures of variant b state the difference and the margin
-       left.
-     - run ir-b (the sign-off ir check stops on variant b, see the README)
+     - Release 1.1 stated the difference beside variant b's IR estimate.
+       The specification's limits now give each variant its own charges:
+       variant b charges every ``fakeram_256x64`` 1.25 mW, so the pair
+       carries the requirements' 2.5 mW and each record memory 0.05 mW more
+       than its 1.2 mW. The specification states both variants' charges.
+     - run power-r11: the sign-off power and ir checks pass on variant b
+       under its own charges (86.3 mW, 1.96%), and the release 1.2 runs
    * - R30
      - The IR load of the pair is more than its charge: the drop adds each
        macro's Liberty power to its charge, and the kit gives a 256x64 the
@@ -275,7 +280,8 @@ not covered yet.
      - minor
      - The specification states the pair's load as its Liberty power plus
        the charge.
-     - run ir-b: the macros' power and the worst drop on both supplies
+     - run ir-b: the macros' power and the worst drop on both supplies;
+       run power-r11: the sign-off command's macro power of both variants
    * - R31
      - Lanes 0 and 2 got narrower placement boxes (10.5 and 11.7 um against
        about 14 um), because the pair's halo was counted twice and the first
@@ -314,3 +320,16 @@ not covered yet.
      - The key is ``utilization-a``, without a colon.
      - ``make check-floorplan`` on variant a lists its utilization miss
        under that key
+   * - R36
+     - Vt recovery undid a batch only when the worst setup slack fell below
+       5 ps, and so took variant b from +17.0 to +7.4 ps and variant a from
+       +30.9 to +2.0 ps at SS, for 0.019 and 0.035 mW of leakage at TT, a
+       few hundredths of a percent of the block's power. Both variants were
+       within the Vt mix before the stage, and the macros' SS timing is an
+       estimate from derated typical views.
+     - serious
+     - No swap may take an endpoint's SS setup slack below the smaller of
+       its slack before the stage and 2% of the clk period (17.8 ps). The
+       specification states the floor and its reason.
+     - run vt-floor: slack, mix and leakage before and after the stage on
+       both variants, and the release 1.2 runs

@@ -7,13 +7,15 @@ document gives you what the top level needs to place, connect, time and test
 it. The ports and registers are given in the Pingtung-DDC interface document.
 
 The block comes in two variants, which differ only in the coefficient memory
-(Pingtung-DDC specification, section Memories). Variant a is release 1.0,
-with eight macros. Variant b, the derivative, holds the coefficients in two
-256x64 macros, nine macros in all, and fits the specification's outline.
+(Pingtung-DDC specification, section Memories). Variant a is release 1.0's
+design, with eight macros, and misses the specification's outline. Variant
+b, the derivative, holds the coefficients in two 256x64 macros, nine macros
+in all, fits the outline and is signed off (SIGNOFF PASS in run
+release-b2).
 Ports, pin order, registers, constraints, clocks, resets and scan chains are
-the same in both. Variant a's figures below come from run release-1 on commit
-5b38b40 and variant b's from run closure-b2 on commit ae11c3b, unless a row
-names another run.
+the same in both. Variant a's figures below come from run release-a3 and
+variant b's from run release-b2, both on commit ce49c99 (release 1.2),
+unless a row names another run.
 
 Outline
 -------
@@ -102,15 +104,32 @@ Supplies
 Below them the block has its own grid: the M1 and M2 rails, M5 and M6 straps
 at a pitch of 5.4 um, and an M7 and M8 mesh at 10.8 um, so the top's M8
 straps over the block must lie on the block's M8 straps of the same net or
-stop at its edge. The macros join the grid through their own M4 stripes. The
-planned macro power is 2.0 mW a bank, 1.2 mW for each 256x64 macro (the
-record memories, and in variant b the two coefficient macros, 2.4 mW
-together) and 2.5 mW for variant a's 256x128 coefficient macro. Variant a's
-static drop, fed at its M9 straps, is 1.95% (13.6 mV) of the supply at SS by
-the sign-off command. That check cannot run on variant b (the README, section
-Open), and the project's own estimate stands in for it (run ir-b). The
-block's drop is its share of the chip's 3% budget, and the top's drop to the
-straps adds to it.
+stop at its edge. The macros join the grid through their own M4 stripes.
+
+Each macro is charged a planned power on top of its Liberty power, by master
+and variant:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Variant a
+     - Variant b
+   * - ``fakeregfile_128x64`` (each delay-line bank)
+     - 2.0 mW
+     - 2.0 mW
+   * - ``fakeram_256x128`` (coefficients)
+     - 2.5 mW
+     - none
+   * - ``fakeram_256x64`` (each record memory, and in variant b each
+       coefficient half)
+     - 1.2 mW
+     - 1.25 mW
+
+The sign-off command gives the static drop, fed at the M9 straps, as 1.95%
+(13.6 mV) of the supply in variant a and 1.96% (13.7 mV) in variant b (run
+power-r11). The block's drop is its share of the chip's 3% budget, and the
+top's drop to the straps adds to it.
 
 Clocks and timing
 -----------------
@@ -230,7 +249,8 @@ FF, and the SDC of both modes into ``build/VARIANT/handoff``. Each Liberty
 model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
-with flat timing of the same layout (runs handoff-1 and handoff-b). The SDC
+with flat timing of the same layout (run handoff-r12: within 2.11 ps in
+variant a and 1.71 ps in variant b). The SDC
 files source
 the sign-off command's helper for the mean clock arrival, from which every
 port budget counts.
@@ -242,5 +262,4 @@ The SRAM macros have typical timing views only, which sign-off derates by
 10% at SS and FF. Every figure that involves a macro path (setup and hold at
 macro pins, the clock tree's balance at the macro clock pins) is therefore an
 estimate, and so are the power and IR-drop figures, which rest on the
-planned macro power rather than a measured one. Variant b's IR drop is the
-project's own estimate, not the sign-off command's.
+planned macro power rather than a measured one.
