@@ -250,10 +250,9 @@ model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
 with flat timing of the same layout (run handoff-r12: within 2.11 ps in
-variant a and 1.71 ps in variant b). The SDC
-files source
-the sign-off command's helper for the mean clock arrival, from which every
-port budget counts.
+variant a and 1.71 ps in variant b). The SDC files source the sign-off
+command's procedure for the mean clock arrival, from which every port budget
+counts.
 
 Estimates
 ---------
