@@ -2,9 +2,10 @@
 
 kind = "block"
 kit = "asap7"
-cells = 100000                      # ceiling: twice the planned 50,000 placed cells
+cells = 100000                      # ceiling on synthesized logic cells: twice the planned 50,000
 
 [limits]
+size_ratio = 1.0                    # the ceiling above, with no further allowance
 ir_drop_pct = 3                     # static drop per rail
 
 [routing]
