@@ -12,7 +12,7 @@ if {![file readable $::env(STAGE_INPUT)]} {
   exit 1
 }
 set root [file normalize [file join [file dirname [info script]] ..]]
-set crossing_file [file join $root signoff $::env(FLOW_TOP).toml]
+set crossing_file [file join $root signoff $::env(FLOW_TOP).design.toml]
 if {[info exists ::env(HOLD_CROSSINGS)]} { set crossing_file $::env(HOLD_CROSSINGS) }
 if {![file readable $crossing_file]} {
   puts "hold_buffers: FAIL, no crossing list $crossing_file"
