@@ -31,12 +31,13 @@ export FLOW_VARIANT := $(VARIANT)
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
-.PHONY: synth floorplan pdn scan place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures clean FORCE
+.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 pdn: $(BUILD)/pdn.odb
 scan: $(BUILD)/scan.odb
+spares: $(BUILD)/spares.odb
 place: $(BUILD)/place_detail.odb
 
 # Rewrite stamp $(1) when the hash of files $(2) changes
@@ -89,8 +90,15 @@ $(BUILD)/place_global.odb: $(STAMPS)/place_global
 	$(call run_logged,place_global,$(PNR_RUN) flow/place_global.tcl)
 	@grep "^flow:" $(LOGS)/place_global.log
 
-$(STAMPS)/scan_stitch: $(BUILD)/place_global.odb FORCE
-	$(call stamp,scan_stitch,$(BUILD)/place_global.odb flow/scan_stitch.tcl $(FLOW_COMMON))
+$(STAMPS)/spares: $(BUILD)/place_global.odb FORCE
+	$(call stamp,spares,$(BUILD)/place_global.odb flow/spares.tcl $(FLOW_COMMON))
+
+$(BUILD)/spares.odb: $(STAMPS)/spares
+	$(call run_logged,spares,$(PNR_RUN) flow/spares.tcl)
+	@grep "^spares:" $(LOGS)/spares.log
+
+$(STAMPS)/scan_stitch: $(BUILD)/spares.odb FORCE
+	$(call stamp,scan_stitch,$(BUILD)/spares.odb flow/scan_stitch.tcl $(FLOW_COMMON))
 
 $(BUILD)/scan_stitch.odb: $(STAMPS)/scan_stitch
 	$(call run_logged,scan_stitch,$(PNR_RUN) flow/scan_stitch.tcl)

@@ -173,6 +173,86 @@ proc save_stage {name} {
   puts "flow: wrote $build/$name.odb and .def"
 }
 
+# Extract the wires of a routed stage and time them, or time the global routes where extraction fails
+# Extraction refuses a layout with shorts, so the global routes stand in.
+proc extract_wires {stage output} {
+  if {[catch {extract_parasitics -ext_model_file $::platform/rcx_patterns.rules} message]} {
+    puts "$stage: no extraction ($message), timing on the global routes"
+    estimate_parasitics -global_routing
+    return
+  }
+  write_spef $output.spef
+  read_spef $output.spef
+}
+
+proc report_stage_slack {stage step} {
+  foreach corner {slow fast} {
+    puts [format "%s: %s %s worst setup slack %.1f ps, tns %.1f ps, hold slack %.1f ps, tns %.1f ps" \
+      $stage $step $corner [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+}
+
+proc write_outputs {output} {
+  write_db $output.odb
+  write_def $output.def
+  write_verilog $output.v
+  write_verilog -include_pwr_gnd ${output}_power.v
+}
+
+# Worst setup and hold slack over the pins of one cell and every corner
+# A pin that no constrained path reaches counts as infinite slack.
+proc cell_slack {cell} {
+  set setup inf
+  set hold inf
+  foreach pin [get_pins -of_objects $cell] {
+    set late [get_property $pin slack_max]
+    set early [get_property $pin slack_min]
+    if {[string is double -strict $late] && $late < $setup} { set setup $late }
+    if {[string is double -strict $early] && $early < $hold} { set hold $early }
+  }
+  return [list $setup $hold]
+}
+
+# Route nets again after an incremental global route was started: drop their wires, end the global route,
+# and route in detail. The reports take the stage's name.
+proc route_again {nets stage} {
+  global bottom_signal_layer top_signal_layer
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/${stage}_congestion.rpt
+  detailed_route \
+    -bottom_routing_layer $bottom_signal_layer \
+    -top_routing_layer $top_signal_layer \
+    -output_drc $::env(REPORT_DIR)/${stage}_route_drc.rpt \
+    -verbose 1
+}
+
+# Count the markers in a report of the router's checker; a missing report counts none
+proc marker_count {report} {
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Set or lift dont_touch on the spare flops
+# A spare flop stays dont_touch, so that no repair resizes it. The steps that
+# link it into a chain, hang it on the tree or buffer its link for hold lift
+# it for that step alone.
+proc hold_spare_flops {held} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^spare_.*_(flop|apbflop)_\d+$} [$inst getName]]} continue
+    $inst setDoNotTouch $held
+    incr count
+  }
+  puts "flow: dont_touch [expr {$held ? "set on" : "lifted from"}] $count spare flops"
+}
+
 # Follow a clock net back through the tree and its clock gates to its port
 proc clock_port {net} {
   for {set depth 0} {$depth < 32} {incr depth} {

@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 # Build the tree
+hold_spare_flops 0
 # A strong buffer drives every level. The leaf clusters are small so that
 # the leaves stay short and alike.
 set leaf_diameter 20
@@ -323,6 +324,8 @@ foreach inst [$block getInsts] {
 if {$flops != $walked} { error "cts: the chains hold $walked of $flops scan flops" }
 puts "cts: $walked scan flops restitched leaf by leaf, $removed unused buffers removed, chains in $chain_file"
 
+hold_spare_flops 1
+
 # Buffer the new links that reach far
 # A link between groups can cross a block, and its wire on the flop's output
 # would otherwise slow that flop's functional paths.
@@ -356,7 +359,9 @@ foreach corner {slow fast} {
 # The margin covers the difference between these estimates and extraction at
 # the fast corner.
 repair_timing -setup -setup_margin 0
+hold_spare_flops 0
 repair_timing -hold -hold_margin 10
+hold_spare_flops 1
 detailed_placement
 check_placement
 

@@ -44,6 +44,25 @@ if {[info exists ::env(PICTURE_UNITS)]} {
     puts $draw "text $x,$y '[join $units {, }]'"
     incr index
   }
+
+  # Ring each spare cluster
+  set clusters {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_.+_\d+)_[a-z0-9]+_\d+$} [$inst getName] -> cluster]} continue
+    set box [$inst getBBox]
+    dict lappend clusters $cluster [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  puts $draw "fill none"
+  puts $draw "stroke rgb(255,255,0)"
+  puts $draw "stroke-width 5"
+  dict for {cluster points} $clusters {
+    set xs [lmap {x y} $points { set x }]
+    set ys [lmap {x y} $points { set y }]
+    set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs] - [$die xMin]) * $scale)}]
+    set y [expr {round(([$die yMax] - [tcl::mathop::+ {*}$ys] / [llength $ys]) * $scale)}]
+    puts $draw "circle $x,$y [expr {$x + 22}],$y"
+  }
+  puts "picture: [dict size $clusters] spare clusters ringed"
   close $draw
 }
 

@@ -60,7 +60,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   file delete -force $report
   global_route -start_incremental
   repair_timing -setup -setup_margin 0
+  hold_spare_flops 0
   repair_timing -hold -hold_margin 10
+  hold_spare_flops 1
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
 

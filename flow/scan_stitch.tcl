@@ -2,7 +2,8 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage place_global
+load_stage spares
+hold_spare_flops 0
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -128,5 +129,6 @@ foreach inst [$block getInsts] {
     error "[$inst getName] is on no chain"
   }
 }
+hold_spare_flops 1
 global_connect
 save_stage scan_stitch

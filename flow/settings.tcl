@@ -115,3 +115,17 @@ set synchronizer_first_stage {*sync.stage1*}
 # Placement
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
+
+# Spare cells: on in variant b, which takes late changes in metal alone. Variant a keeps release 1.0's netlist.
+set spare_cells [expr {$variant eq "b"}]
+set spare_pitch 21.0
+set spare_reach 15.0
+set spare_flavor R
+# Each cluster's gates, by type and index, with the master of each
+set spare_gates {
+  inv 0 INVx2 inv 1 INVx4 buf 0 BUFx2 buf 1 BUFx4
+  nand2 0 NAND2x1 nor2 0 NOR2x1 and2 0 AND2x2 or2 0 OR2x2
+  xor2 0 XOR2x1 xnor2 0 XNOR2x1 aoi22 0 AOI22x1 oai22 0 OAI22x1
+}
+set spare_flop SDFHx1
+set spare_tie TIELOx1
