@@ -86,13 +86,13 @@ report_mix "routed"
 set leakage_before [report_leakage "routed"]
 
 # Set the floors that no batch may break
-# Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's timing read up to
-# 6.0 ps above sign-off at single endpoints after recovery, on the NCO lane offsets, so it adds 8 ps to that
-# figure. On estimated wires near-critical slack read up to 27 ps high, in the envelope's squarers, so 35 ps
-# is held there.
+# Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's timing reads above
+# sign-off at single endpoints after recovery, up to 6.0 ps in variant a on the NCO lane offsets and 10.7 ps in
+# variant b with its spare cells, so each variant adds its own guard to that figure. On estimated wires
+# near-critical slack read up to 27 ps high, in the envelope's squarers, so 35 ps is held there.
 set period [get_property [get_clocks clk] period]
 set specified_floor [expr {0.02 * $period}]
-set extraction_guard 8.0
+set extraction_guard [expr {$variant eq "b" ? 12.0 : 8.0}]
 set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : $specified_floor + $extraction_guard}]
 puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller:\
   %.1f ps, 2%% of the period, and %.1f ps for the stage's parasitics against sign-off's" $endpoint_floor $specified_floor \
@@ -149,20 +149,6 @@ proc timing_holds {} {
   if {[llength [endpoints_broken]]} { return 0 }
   return [expr {[sta::max_slew_violation_count] <= $::slew_violations
     && [sta::max_capacitance_violation_count] <= $::capacitance_violations}]
-}
-
-# Worst setup and hold slack over the pins of one cell and every corner
-# A pin that no constrained path reaches counts as infinite slack.
-proc cell_slack {cell} {
-  set setup inf
-  set hold inf
-  foreach pin [get_pins -of_objects $cell] {
-    set late [get_property $pin slack_max]
-    set early [get_property $pin slack_min]
-    if {[string is double -strict $late] && $late < $setup} { set setup $late }
-    if {[string is double -strict $early] && $early < $hold} { set hold $early }
-  }
-  return [list $setup $hold]
 }
 
 # List the LVT and SLVT cells with an RVT twin of the same footprint and pins
