@@ -279,7 +279,7 @@ reset-x:
 # The checks judge the layout just built, so make is told not to remake it for them. Each step runs even when
 # an earlier one failed, except after a failed build, and only a SIGNOFF PASS verdict counts as signed off.
 SIGNOFF_STAGES ?= place cts groute route eco vt gds
-SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim reset-x
+SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS ?= $(VARIANT_BUILD)/signoff_logs
 SIGNOFF_TIMEOUT ?= 4h

@@ -30,19 +30,32 @@ endef
 
 # Run one layout script with its log, and show its summary lines
 # The old output is removed first, so that a failed run leaves none behind.
-# $(1): script, $(2): input database, $(3): output database, $(4): log name, $(5): more settings
+# $(1): script, $(2): input database, $(3): output database, $(4): log name, $(5): more settings,
+# $(6): folder of the logs and reports, the back end's own by default
 define backend_run
-	@mkdir -p $(BACKEND_DIR)/logs $(BACKEND_DIR)/reports
+	@mkdir -p $(or $(6),$(BACKEND_DIR))/logs $(or $(6),$(BACKEND_DIR))/reports
 	@$(if $(3),rm -f $(3),true)
-	@echo "backend: $(4), log in $(BACKEND_DIR)/logs/$(4).log"
-	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) REPORT_DIR=$(BACKEND_DIR)/reports ROUTE_THREADS=$(BACKEND_THREADS) $(5) \
-	  timeout $(BACKEND_TIMEOUT) $(PNR_RUN) $(1) > $(BACKEND_DIR)/logs/$(4).log 2>&1 \
-	  || { tail -20 $(BACKEND_DIR)/logs/$(4).log; echo "backend: $(4) failed"; exit 1; }
-	@grep -E "^[a-z_]+: " $(BACKEND_DIR)/logs/$(4).log | grep -v "^flow: read" || true
+	@echo "backend: $(4), log in $(or $(6),$(BACKEND_DIR))/logs/$(4).log"
+	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) REPORT_DIR=$(or $(6),$(BACKEND_DIR))/reports ROUTE_THREADS=$(BACKEND_THREADS) $(5) \
+	  timeout $(BACKEND_TIMEOUT) $(PNR_RUN) $(1) > $(or $(6),$(BACKEND_DIR))/logs/$(4).log 2>&1 \
+	  || { tail -20 $(or $(6),$(BACKEND_DIR))/logs/$(4).log; echo "backend: $(4) failed"; exit 1; }
+	@grep -E "^[a-z_]+: " $(or $(6),$(BACKEND_DIR))/logs/$(4).log | grep -v "^flow: read" || true
+endef
+
+# Stream a routed DEF to GDS with the kit's cells
+# $(1): DEF, $(2): GDS, $(3): log
+define stream_gds
+	@mkdir -p $(dir $(3))
+	@echo "backend: gds, log in $(3)"
+	@timeout 30m $(PYTHON_EXE) scripts/merge_gds.py --def $(1) --top $(FLOW_TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --gds ,$(BACKEND_GDS)) \
+	  --black-box 'fake(ram|regfile)_.*' --out $(2) > $(3) 2>&1 \
+	  || { tail -20 $(3); echo "backend: gds failed"; exit 1; }
+	@grep "^merge_gds:" $(3)
 endef
 
 .PHONY: backend-force cts groute route eco vt gds backend-checks hold-classes hold-classes-groute path-groups \
-  clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
+  clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares
 
 # Clock tree
 $(BACKEND_DIR)/cts.stamp: $(PLACED_DB) backend-force
@@ -106,12 +119,7 @@ $(BACKEND_DIR)/gds.stamp: $(FINAL).odb backend-force
 	$(call backend_stamp,scripts/merge_gds.py $(FINAL).def $(BACKEND_LEFS) $(BACKEND_GDS))
 
 $(BACKEND_DIR)/$(FLOW_TOP).gds: $(BACKEND_DIR)/gds.stamp
-	@echo "backend: gds, log in $(BACKEND_DIR)/logs/gds.log"
-	@timeout 30m $(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL).def --top $(FLOW_TOP) \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt $(addprefix --lef ,$(BACKEND_LEFS)) $(addprefix --gds ,$(BACKEND_GDS)) \
-	  --black-box 'fake(ram|regfile)_.*' --out $@ > $(BACKEND_DIR)/logs/gds.log 2>&1 \
-	  || { tail -20 $(BACKEND_DIR)/logs/gds.log; echo "backend: gds failed"; exit 1; }
-	@grep "^merge_gds:" $(BACKEND_DIR)/logs/gds.log
+	$(call stream_gds,$(FINAL).def,$@,$(BACKEND_DIR)/logs/gds.log)
 
 gds: $(BACKEND_DIR)/$(FLOW_TOP).gds
 
@@ -142,7 +150,15 @@ scan-shift-sim: $(FINAL).odb
 	  > $(BACKEND_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(BACKEND_DIR)/logs/scan_shift_sim.log; exit 1; }
 	@grep "^scan_shift_sim:" $(BACKEND_DIR)/logs/scan_shift_sim.log
 
-backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim
+# Spare cells of the final layout against the spare stage's listing
+check-spares: $(FINAL).odb
+	@mkdir -p $(BACKEND_DIR)/logs
+	@echo "backend: spare cells, log in $(BACKEND_DIR)/logs/check_spares.log"
+	@timeout 10m python3 scripts/check_spares.py $(FLOW_BUILD)/spares.tsv $(FINAL).def \
+	  > $(BACKEND_DIR)/logs/check_spares.log 2>&1 || { tail -25 $(BACKEND_DIR)/logs/check_spares.log; exit 1; }
+	@cat $(BACKEND_DIR)/logs/check_spares.log
+
+backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares
 
 backend-force:
 
@@ -153,3 +169,96 @@ path-groups: $(FINAL).odb
 	$(call backend_run,scripts/path_groups.tcl,$<,,path_groups_func_fast,FLOW_SDC=$(SDC_FUNC) PATH_GROUPS_CORNER=fast $(if $(GROUPS_SPEF_FAST),PATH_GROUPS_SPEF=$(GROUPS_SPEF_FAST)))
 	$(call backend_run,scripts/path_groups.tcl,$<,,path_groups_shift_slow,FLOW_SDC=$(SDC_SHIFT) PATH_GROUPS_CORNER=slow $(if $(GROUPS_SPEF_SLOW),PATH_GROUPS_SPEF=$(GROUPS_SPEF_SLOW)))
 	$(call backend_run,scripts/path_groups.tcl,$<,,path_groups_shift_fast,FLOW_SDC=$(SDC_SHIFT) PATH_GROUPS_CORNER=fast $(if $(GROUPS_SPEF_FAST),PATH_GROUPS_SPEF=$(GROUPS_SPEF_FAST)))
+
+# Metal-only ECO on the final layout, as make VARIANT=b eco-metal ECO=NAME
+# The patch in eco/NAME/metal.txt takes spares and reconnects pins, and the stage routes the touched nets in
+# the final layout of the back end. That layout is read as it stands and never remade here, because the ECO
+# must keep its base layers. Source patches in eco/NAME/*.patch are applied to a copy of the sources in the
+# ECO's folder, so that the released design still builds from the checkout.
+ECO ?=
+ECO_SOURCE = eco/$(ECO)
+ECO_DIR = $(VARIANT_BUILD)/eco_$(ECO)
+ECO_BASE = $(BACKEND_DIR)/vt
+ECO_SPARES = $(FLOW_BUILD)/spares.tsv
+ECO_PATCHES = $(sort $(wildcard $(ECO_SOURCE)/*.patch))
+ECO_COPIED = rtl tb tests designs constraints
+ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
+ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
+SIGNOFF_THREADS ?= 4
+
+.PHONY: eco-metal eco-sources eco-checks eco-drc
+
+eco-sources:
+	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
+	@test -s $(ECO_SOURCE)/metal.txt || { echo "eco: FAIL, no $(ECO_SOURCE)/metal.txt"; exit 1; }
+	@rm -rf $(ECO_DIR)/source
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no source patches in $(ECO_SOURCE), the released sources stand"; exit 0; fi; \
+	  mkdir -p $(ECO_DIR)/source && cp -r $(ECO_COPIED) $(ECO_DIR)/source/ || exit 1; \
+	  for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch to the copy in $(ECO_DIR)/source"; \
+	    patch -p1 --batch --forward -d $(ECO_DIR)/source < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	  done
+
+$(ECO_DIR)/eco.stamp: eco-sources backend-force
+	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_SPARES); do \
+	  test -s $$file || { echo "eco: FAIL, no $$file; build the final layout first"; exit 1; }; done
+	$(call backend_stamp,flow/eco_metal.tcl $(ECO_BASE).odb $(ECO_SPARES) $(ECO_SOURCE)/metal.txt $(BACKEND_COMMON),$(BACKEND_THREADS))
+
+$(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
+	$(call backend_run,flow/eco_metal.tcl,$(ECO_BASE).odb,$@,eco_metal,ECO_PATCH=$(ECO_SOURCE)/metal.txt ECO_SPARES=$(ECO_SPARES),$(ECO_DIR))
+
+$(ECO_DIR)/gds.stamp: $(ECO_DIR)/eco.odb backend-force
+	$(call backend_stamp,scripts/merge_gds.py $(ECO_DIR)/eco.def $(BACKEND_LEFS) $(BACKEND_GDS))
+
+$(ECO_DIR)/$(FLOW_TOP).gds: $(ECO_DIR)/gds.stamp
+	$(call stream_gds,$(ECO_DIR)/eco.def,$@,$(ECO_DIR)/logs/gds.log)
+
+eco-metal: $(ECO_DIR)/$(FLOW_TOP).gds
+
+# Scan shift through the ECO's netlist, and the spares that its patch does not take still as inserted
+ECO_TAKEN = $(shell awk '$$1 == "spare" { printf "%s%s", sep, $$2; sep = "," }' $(ECO_SOURCE)/metal.txt 2>/dev/null)
+
+eco-checks:
+	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
+	@test -s $(ECO_DIR)/eco.v || { echo "eco: FAIL, no $(ECO_DIR)/eco.v"; exit 1; }
+	@mkdir -p $(ECO_DIR)/logs
+	@echo "eco: scan shift simulation, log in $(ECO_DIR)/logs/scan_shift_sim.log"
+	@timeout 30m scripts/scan_shift_sim.sh $(ECO_DIR)/eco.v $(SCAN_CHAINS) $(FLOW_TOP) $(ECO_DIR)/scan_sim \
+	  > $(ECO_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(ECO_DIR)/logs/scan_shift_sim.log; exit 1; }
+	@grep "^scan_shift_sim:" $(ECO_DIR)/logs/scan_shift_sim.log
+	@echo "eco: spares against the listing, taken: $(ECO_TAKEN)"
+	@$(PYTHON_EXE) scripts/check_spares.py $(ECO_SPARES) $(ECO_DIR)/eco.def --used "$(ECO_TAKEN)" \
+	  | tee $(ECO_DIR)/logs/check_spares.log | grep -E "^check_spares: [^ ]"
+
+# DRC of an ECO at further seeds until every window that its rerouted nets cross has been drawn
+# The deck checks a sample of the die's windows at each seed. A seed's run is kept while the GDS that it
+# checked stands, so that the procedure can go on where it stopped.
+ECO_DRC_SEEDS ?= 16
+
+eco-drc:
+	@test -n "$(ECO)" || { echo "eco_drc: name the ECO, as ECO=trial"; exit 1; }
+	@for file in $(ECO_BASE).def $(ECO_DIR)/eco.def $(ECO_DIR)/$(FLOW_TOP).gds; do \
+	  test -s $$file || { echo "eco_drc: FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(ECO_DIR)/logs
+	@$(PYTHON_EXE) scripts/eco_windows.py $(ECO_BASE).def $(ECO_DIR)/eco.def --out $(ECO_DIR)/drc_windows.tsv \
+	  | tee $(ECO_DIR)/logs/eco_windows.log | grep -v "^eco_windows:   "
+	@gds_sum=$$(sha256sum < $(ECO_DIR)/$(FLOW_TOP).gds); runs=""; \
+	for seed in $$(seq 1 $(ECO_DRC_SEEDS)); do \
+	  out=$(ECO_DIR)/drc_seed$$seed; log=$(ECO_DIR)/logs/drc_seed$$seed.log; runs="$$runs $$out/drc"; \
+	  if [ -f $$out/checked.sha256 ] && [ "$$(cat $$out/checked.sha256)" = "$$gds_sum" ]; then \
+	    echo "eco_drc: seed $$seed passed on this GDS before, kept"; \
+	  else \
+	    echo "eco_drc: seed $$seed, log in $$log"; \
+	    timeout 2h signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --seed $$seed --out $$out -j $(SIGNOFF_THREADS) > $$log 2>&1; \
+	    grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $$log | sed "s/^/eco_drc:   /"; \
+	    grep -qE "^PASS +drc" $$log && grep -q "^SIGNOFF PARTIAL" $$log || { echo "eco_drc: FAIL, drc did not pass at seed $$seed"; exit 1; }; \
+	    echo "$$gds_sum" > $$out/checked.sha256; \
+	  fi; \
+	  $(PYTHON_EXE) scripts/drc_windows.py --grid $(ECO_DIR)/eco.def --windows $(ECO_DIR)/drc_windows.tsv $$runs \
+	    > $(ECO_DIR)/logs/drc_windows.log 2>&1; status=$$?; \
+	  grep -E "undrawn|PASS|FAIL" $(ECO_DIR)/logs/drc_windows.log | sed "s/^/  /"; \
+	  if [ $$status = 0 ]; then grep "^drc_windows:   c" $(ECO_DIR)/logs/drc_windows.log; \
+	    echo "eco_drc: PASS, every window drawn by seed $$seed with no marker"; exit 0; fi; \
+	  [ $$status = 2 ] || { echo "eco_drc: FAIL, the window count failed, see $(ECO_DIR)/logs/drc_windows.log"; exit 1; }; \
+	done; \
+	echo "eco_drc: FAIL, windows still undrawn after $(ECO_DRC_SEEDS) seeds"; exit 1

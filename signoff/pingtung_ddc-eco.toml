@@ -1,0 +1,33 @@
+# Pingtung-DDC sign-off configuration of a metal-only ECO
+
+# The released layout's limits, macros, modes and crossings, then the ECO's own bound on rerouted nets
+include = [
+  "signoff/pingtung_ddc.limits.toml",
+  "signoff/pingtung_ddc-$variant.limits.toml",
+  "signoff/pingtung_ddc.design.toml",
+  "eco/$eco/signoff.toml",
+]
+name = "pingtung_ddc-$variant-eco-$eco"
+design = "designs/$variant.json"
+
+# Only variant b holds spares. An ECO is chosen with -D eco=NAME and built by make eco-metal into its folder.
+[vars]
+variant = "b"
+eco = "trial"
+backend = "build/$variant/backend"
+folder = "build/$variant/eco_$eco"
+
+# A metal-only ECO changes no RTL, so the netlist to prove against is the released synthesis
+[files]
+synth = "build/$variant/flow/synth.v"
+def = "$folder/eco.def"
+gds = "$folder/pingtung_ddc.gds"
+
+# The released final layout, which the ECO stage reads
+[frozen]
+start = "$backend/vt.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
