@@ -16,16 +16,31 @@ pingtung_ddc-a,timed_endpoints,35300
 pingtung_ddc-a,wire_length_um,372890
 pingtung_ddc-b,bench_adc_samples_per_cycle,4
 pingtung_ddc-b,bench_trigger_latency_cycles,7
-pingtung_ddc-b,cell_area_um2,7262.25
+pingtung_ddc-b,cell_area_um2,7306.1
 pingtung_ddc-b,core_area_um2,20701.3
 pingtung_ddc-b,die_area_um2,22418.2
 pingtung_ddc-b,excepted_endpoints,1872
 pingtung_ddc-b,exceptions,16
-pingtung_ddc-b,hold_slack_ns,0.00926
+pingtung_ddc-b,hold_slack_ns,0.006406
 pingtung_ddc-b,max_delays_ns,0.889
 pingtung_ddc-b,period_ns,0.889
-pingtung_ddc-b,power_mw,86.2994
-pingtung_ddc-b,setup_slack_ns,0.018145
+pingtung_ddc-b,power_mw,86.6479
+pingtung_ddc-b,setup_slack_ns,0.030121
 pingtung_ddc-b,synth_cells,42430
-pingtung_ddc-b,timed_endpoints,35320
-pingtung_ddc-b,wire_length_um,302346
+pingtung_ddc-b,timed_endpoints,35422
+pingtung_ddc-b,wire_length_um,312917
+pingtung_ddc-b-eco-trial,bench_adc_samples_per_cycle,4
+pingtung_ddc-b-eco-trial,bench_trigger_latency_cycles,7
+pingtung_ddc-b-eco-trial,cell_area_um2,7306.1
+pingtung_ddc-b-eco-trial,core_area_um2,20701.3
+pingtung_ddc-b-eco-trial,die_area_um2,22418.2
+pingtung_ddc-b-eco-trial,excepted_endpoints,1872
+pingtung_ddc-b-eco-trial,exceptions,16
+pingtung_ddc-b-eco-trial,hold_slack_ns,0.006406
+pingtung_ddc-b-eco-trial,max_delays_ns,0.889
+pingtung_ddc-b-eco-trial,period_ns,0.889
+pingtung_ddc-b-eco-trial,power_mw,86.6409
+pingtung_ddc-b-eco-trial,setup_slack_ns,0.029635
+pingtung_ddc-b-eco-trial,synth_cells,42430
+pingtung_ddc-b-eco-trial,timed_endpoints,35426
+pingtung_ddc-b-eco-trial,wire_length_um,312935
