@@ -38,3 +38,9 @@ drc-r12,982184f,sign-off drc at seeds 1 to 3,,,,,0,,,"a: 0 markers at each seed,
 handoff-r12,982184f,hand-off views,,,,,,,,"a: models within 2.11 ps of flat timing; b: within 1.71 ps"
 release-b2,ce49c99,sign-off (whole),18.1,0,9.3,0,0,7262.3,54.2,"release 1.2, variant b, clean clone: SIGNOFF PASS, 29 passed, every project step passed; final DEF identical to vt-floor-3"
 release-a3,ce49c99,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.2, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to vt-floor-3"
+spares-b,cd1f734,spares to Vt recovery (whole sign-off),30.1,0,6.4,0,0,7306.1,55.1,"649 spares in 46 clusters, farthest cell 15.5 um; placed 55.12%; hold buffers after global route 1,083 (macro 243); clock tree cells 6.29 mW; spare check fails on a bad DEF"
+vt-floor-r13,cd1f734,Vt recovery (sign-off timing before and after),30.1,0,6.4,0,,,,"stage over sign-off at most 3.8 ps in a (8 ps guard) and 10.7 ps in b, over 8 ps, so b's guard is 12 ps; closest endpoints 7.7 ps (a) and 12.3 ps (b) above the floor"
+release-b3,cd1f734,sign-off (whole),30.1,0,6.4,0,0,7306.1,55.1,"release 1.3, variant b with spares, clean clone: SIGNOFF PASS, 29 passed, every project step passed, spare check among them"
+release-a4,cd1f734,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.3, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to release 1.2"
+handoff-r13,cd1f734,hand-off views,,,,,,,,"a: models within 2.11 ps of flat timing; b with spares: within 1.70 ps"
+eco-trial,cd1f734,metal-only ECO (whole sign-off),30.1,0,6.4,,0,7306.1,56.1,"release 1.3 layout of b; 5 spares clone 3 gates and 2 registers: SIGNOFF PASS, cells_added 0, nets_rerouted 22, frozen and equiv pass; 7 windows crossed; scan shift passes"

@@ -39,8 +39,8 @@ pingtung_ddc-b-eco-trial,exceptions,16
 pingtung_ddc-b-eco-trial,hold_slack_ns,0.006406
 pingtung_ddc-b-eco-trial,max_delays_ns,0.889
 pingtung_ddc-b-eco-trial,period_ns,0.889
-pingtung_ddc-b-eco-trial,power_mw,86.6409
-pingtung_ddc-b-eco-trial,setup_slack_ns,0.029635
+pingtung_ddc-b-eco-trial,power_mw,86.6481
+pingtung_ddc-b-eco-trial,setup_slack_ns,0.030121
 pingtung_ddc-b-eco-trial,synth_cells,42430
 pingtung_ddc-b-eco-trial,timed_endpoints,35426
 pingtung_ddc-b-eco-trial,wire_length_um,312935
