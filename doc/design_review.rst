@@ -7,7 +7,8 @@ five MACs per rail was reviewed on its own against the requirements, the
 specification and the floorplan, which gave R22 to R26. Derivative B, which
 holds the coefficient word in two 256x64 macros, brought R27 to R29 with its
 plan, and its own review against the requirements, the specification and its
-floorplan gave R30 to R35. A review of release 1.1 gave R36. Each finding
+floorplan gave R30 to R35. A review of release 1.1 gave R36, and the plan
+for spare cells and metal-only ECOs in release 1.3 gave R37 to R46. Each finding
 below gives the failing case, its severity, the fix that the design carries,
 and the test or run that covers it. A row whose last column says "open" is
 not covered yet.
@@ -333,3 +334,92 @@ not covered yet.
        specification states the floor and its reason.
      - run vt-floor: slack, mix and leakage before and after the stage on
        both variants, and the release 1.2 runs
+   * - R37
+     - A spare flop with its clock on a tie cell, or open, stops the tree
+       stage's chain re-link, fails the floorplan check as a flop on no
+       chain, and on a chain with a tied scan enable it loads its tied D in
+       shift, so every bit behind it reads constant.
+     - serious
+     - Spare flops are made at the start of scan stitching with the clock
+       pin on their domain's port net, scan enable on the scan enable net
+       and D tied. Stitching links them, and their links get ordinary hold
+       repair. Only spare gates are tied at every input and left open.
+     - run spares-b: the scan shift simulation through all eight chains and
+       the whole sign-off in both modes on variant b with spares; release
+       1.3's run of variant b
+   * - R38
+     - The DRC deck draws 48 of variant b's 238 windows, and repeats its
+       draw when no wire moves, so an ECO that reroutes nets in two or three
+       windows misses them all with a chance of about 50 to 65%.
+     - serious
+     - Every ECO lists the windows that its rerouted nets cross and runs the
+       drc check at further seeds until each is drawn. An undrawn window
+       keeps the ECO open.
+     - run eco-trial: windows crossed, seeds run, each window drawn
+   * - R39
+     - On a 30 um grid a cell can lie 30 um of routing from a cluster, and
+       the MAC lanes between banks are narrower than the pitch, so a lane's
+       south end lies 35 to 50 um from a spare.
+     - serious
+     - Clusters along every narrow region between south-edge macros, a grid
+       of at most 21 um elsewhere, and a cluster at any cell still over
+       15 um away.
+     - run spares-b: the distance from every placed cell to its nearest
+       cluster in the final layout, by ``scripts/check_spares.py``
+   * - R40
+     - The Vt floor's 8 ps guard was measured on the release 1.2 layouts.
+       Spares change placement, routing and the tree, so an endpoint whose
+       excess grows past 8 ps ends under 17.8 ps while ``make signoff``
+       still passes.
+     - serious
+     - The measurement is repeated on both variants, and the guard is
+       raised where the excess passes 8 ps.
+     - run vt-floor-r13: per-endpoint setup slack at sign-off before and
+       after the stage, and the stage's own, on the release 1.3 layouts
+   * - R41
+     - The existing ECO stage runs between routing and Vt recovery and adds
+       and resizes cells. A metal-only change there lacks the Vt swaps of
+       the final layout, so base_layers fails.
+     - minor
+     - The metal-only ECO reads the final database after Vt recovery, the
+       one that the sign-off configuration names, in a stage of its own.
+     - run eco-trial: the frozen check against the released DEF
+   * - R42
+     - A trial that uses one spare gate leaves a spare flop's clock leaf,
+       chain link and hold untested.
+     - minor
+     - The trial uses a spare gate in each column, a ``clk`` spare flop as
+       a cloned register and a ``pclk`` spare flop, and runs the scan shift
+       simulation on its layout.
+     - run eco-trial: its sign-off and scan shift simulation
+   * - R43
+     - Spares in variant a would change the netlist and placement that the
+       specification states are release 1.0's.
+     - minor
+     - Spares are a setting per variant, on in variant b only.
+     - run release-a4: variant a's final layout is release 1.2's, byte for
+       byte
+   * - R44
+     - The locked cell ceiling allowed a further factor of 1.5, so the
+       synthesized netlist could hold 150,000 logic cells, not the 100,000
+       that the limits and the README state.
+     - minor
+     - The specification's limits set ``size_ratio = 1.0``.
+     - the size check of runs release-a4 and release-b3
+   * - R45
+     - The README read the budgets' 800 to 1,600 hold buffers as a plan for
+       all hold buffers. That estimate is for the macro inputs alone, and
+       all buffers fall within the 20% allowed for buffers, the tree and
+       hold fixing over the synthesized cells.
+     - minor
+     - The README gives the figure as the budgets state it, with the
+       classes on the new layout.
+     - run spares-b: hold-buffer classes after global route
+   * - R46
+     - The README said that the testbench's pending list is the locked row
+       ``*``, while the project holds no ``tb/pending``, which the sign-off
+       command reads as an empty list.
+     - minor
+     - The README states the project's list as empty, narrower than the
+       lock's.
+     - the lock check of runs release-a4 and release-b3

@@ -10,11 +10,11 @@ The block comes in two variants, which differ only in the coefficient memory
 (Pingtung-DDC specification, section Memories). Variant a is release 1.0's
 design, with eight macros, and misses the specification's outline. Variant
 b, the derivative, holds the coefficients in two 256x64 macros, nine macros
-in all, fits the outline and is signed off (SIGNOFF PASS in run
-release-b2).
+in all, fits the outline, carries spare cells for metal-only ECOs and is
+signed off (SIGNOFF PASS in run release-b3).
 Ports, pin order, registers, constraints, clocks, resets and scan chains are
-the same in both. Variant a's figures below come from run release-a3 and
-variant b's from run release-b2, both on commit ce49c99 (release 1.2),
+the same in both. Variant a's figures below come from run release-a4 and
+variant b's from run release-b3, both on commit cd1f734 (release 1.3),
 unless a row names another run.
 
 Outline
@@ -127,8 +127,8 @@ and variant:
      - 1.25 mW
 
 The sign-off command gives the static drop, fed at the M9 straps, as 1.95%
-(13.6 mV) of the supply in variant a and 1.96% (13.7 mV) in variant b (run
-power-r11). The block's drop is its share of the chip's 3% budget, and the
+(13.6 mV) of the supply in variant a and 1.96% (13.7 mV) in variant b (runs
+release-a4 and release-b3). The block's drop is its share of the chip's 3% budget, and the
 top's drop to the straps adds to it.
 
 Clocks and timing
@@ -149,22 +149,22 @@ are asynchronous. Each enters through its own pin and drives its own tree.
      - 156.1 ps (149.6 to 166.8 ps)
      - root at the ``clk`` pin, balanced to every register and macro
    * - ``clk``, variant b
-     - 243.1 ps (228.4 to 274.2 ps)
-     - 143.8 ps (134.0 to 165.0 ps)
+     - 247.8 ps (233.7 to 264.2 ps)
+     - 145.9 ps (134.8 to 155.8 ps)
      - root at the ``clk`` pin, balanced to every register; macros earlier
    * - ``pclk``, variant a
      - 165.3 ps (152.3 to 173.7 ps)
      - 100.6 ps (96.6 to 105.3 ps)
      - control column only
    * - ``pclk``, variant b
-     - 164.2 ps (157.2 to 169.9 ps)
-     - 94.3 ps (91.0 to 99.2 ps)
+     - 157.4 ps (150.2 to 170.3 ps)
+     - 90.0 ps (86.4 to 97.9 ps)
      - control column only
 
-In variant b the macros' clock pins are clocked 41 to 64 ps before the
-registers' mean at SS and 16 to 31 ps before it at FF, which shortens the
+In variant b the macros' clock pins are clocked 48 to 59 ps before the
+registers' mean at SS and 21 to 34 ps before it at FF, which shortens the
 hold repair at their inputs (run hold-b1). The figures come from
-``make clock-report-final``.
+``make clock-report-final``; variant b's include its 51 spare flops.
 
 The block was signed off with these port budgets, each counted from the mean
 clock arrival over all registers of the port's clock. Every port has its own
@@ -223,22 +223,94 @@ some chains invert their data.
 .. list-table::
    :header-rows: 1
 
-   * - Chain
+   * - Variant
+     - Chain
      - Clock
      - Flops
      - Polarity
-   * - 0, 1, 2, 4, 5
+   * - a
+     - 0, 1, 2, 4, 5
      - ``clk``
      - 1,122
      - true
-   * - 3, 6
+   * - a
+     - 3, 6
      - ``clk``
      - 1,123
      - inverted
-   * - 7
+   * - a
+     - 7
      - ``pclk``
      - 428
      - true
+   * - b
+     - 0
+     - ``clk``
+     - 1,128
+     - true
+   * - b
+     - 1 to 6
+     - ``clk``
+     - 1,129
+     - inverted
+   * - b
+     - 7
+     - ``pclk``
+     - 433
+     - inverted
+
+Variant b's chains include its spare flops, 46 on ``clk`` and 5 on
+``pclk``.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+Variant b carries 649 spare cells in 46 clusters, so that a late change can
+be made in metal alone once its base layers are fixed (Pingtung-DDC
+specification, section Spare cells). Every cluster holds a tie cell, two
+inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, XNOR2,
+AOI22 and OAI22, and a scan flop on ``clk``, all RVT. The control column's
+clusters also hold a scan flop on ``pclk``. No placed cell lies more than
+15.5 um from a cluster. Variant a has no spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Clusters
+     - Cluster centres (x, y in um)
+   * - ``control``
+     - 5
+     - (12, 13) (33, 13) (54, 13) (54, 33) (54, 54)
+   * - ``zoom``
+     - 29
+     - (74, 13) (74, 33) (74, 54) (86, 13) (95, 40) (95, 54) (107, 11)
+       (107, 27) (112, 38) (116, 54) (124, 43) (136, 54) (152, 13) (152, 34)
+       (157, 54) (178, 54) (180, 38) (184, 11) (184, 27) (198, 40) (198, 54)
+       (210, 11) (210, 27) (214, 38) (219, 54) (236, 11) (236, 27) (240, 38)
+       (240, 54)
+   * - ``front_end``
+     - 12
+     - a grid at x 260, 281, 302 and 322 and y 13, 33 and 54
+
+Clusters are numbered from south-west to north-east in each column, in the
+order above, and a spare's name gives its column, cluster, type and index
+(``spare_zoom_07_nand2_0``). The placement picture of variant b rings every
+cluster, and ``make VARIANT=b spares`` writes the full listing with each
+spare's master (``build/b/flow/spares.tsv``).
+
+To ask for a metal-only ECO, send the change as a patch against the frozen
+RTL, or as the gates and nets to add, with the reason. The block's owners
+map it onto spares near the logic that it changes and write it as an ECO in
+``eco/`` (``eco/README.rst`` gives the format). The ECO stage works on the
+released final layout, connects only the spares and the nets that the patch
+names, and routes those nets again. Each ECO has its own sign-off, whose
+frozen check holds the base layers, pins, pin order and outline of the
+released layout, and its DRC is run until every window that its new wiring
+crosses has been drawn. You then receive a new GDS, netlist, SPEF and
+Liberty models. The LEF, the pin order and every cell's place stay as they
+are. A change that needs more cells than a column's spares, or a cell type
+that the mix does not hold, needs a new placement instead.
 
 Hand-off views
 --------------
