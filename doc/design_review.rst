@@ -261,7 +261,8 @@ not covered yet.
      - The drc check runs at seeds 1, 2 and 3 on each release layout, and
        the windows that the draws covered together are recorded.
      - run drc-b: the drc check at seeds 1 to 3 on variant b's final layout;
-       run drc-r12: the same on both variants' final layouts of release 1.2
+       run drc-r12: the same on both variants' final layouts of release 1.2;
+       run drc-r13: the same on release 1.3's
    * - R29
      - The locked per-macro power charges the pair of ``fakeram_256x64``
        2.4 mW against the requirements' 2.5 mW for the coefficient memory.

@@ -321,8 +321,8 @@ FF, and the SDC of both modes into ``build/VARIANT/handoff``. Each Liberty
 model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
-with flat timing of the same layout (run handoff-r12: within 2.11 ps in
-variant a and 1.71 ps in variant b). The SDC files source the sign-off
+with flat timing of the same layout (run handoff-r13: within 2.11 ps in
+variant a and 1.70 ps in variant b). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
 

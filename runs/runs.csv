@@ -43,4 +43,5 @@ vt-floor-r13,cd1f734,Vt recovery (sign-off timing before and after),30.1,0,6.4,0
 release-b3,cd1f734,sign-off (whole),30.1,0,6.4,0,0,7306.1,55.1,"release 1.3, variant b with spares, clean clone: SIGNOFF PASS, 29 passed, every project step passed, spare check among them"
 release-a4,cd1f734,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.3, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to release 1.2"
 handoff-r13,cd1f734,hand-off views,,,,,,,,"a: models within 2.11 ps of flat timing; b with spares: within 1.70 ps"
+drc-r13,cd1f734,sign-off drc at seeds 1 to 3,,,,,0,,,"a: 0 markers at each seed, 174 of 405 windows, as release 1.2; b with spares: 0 markers, 105 of 238; every coefficient pin face reached"
 eco-trial,cd1f734,metal-only ECO (whole sign-off),30.1,0,6.4,,0,7306.1,56.1,"release 1.3 layout of b; 5 spares clone 3 gates and 2 registers: SIGNOFF PASS, cells_added 0, nets_rerouted 22, frozen and equiv pass; 7 windows crossed; scan shift passes"

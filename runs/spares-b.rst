@@ -52,6 +52,9 @@ of the final layout unless the row names a script.
    * - Cell area
      - 7,262.3 um2
      - 7,306.1 um2
+   * - Utilization planned at the floorplan, which the spares follow
+     - 53.4%
+     - 53.4%, and 53.8% with the spares' 81.0 um2
    * - Utilization after global placement, with the spares
      - 53.80%
      - 54.19%

@@ -100,7 +100,7 @@ are power and IR drop, which rest on the planned macro power.
 | Coverage | 90% of lines and branches | 99.7% and 99.1% | 99.7% and 99.1% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
 | Equivalence | routed netlist equal to RTL | proved | proved | sign-off equiv, rtl |
-| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r12) | none; DRC at seeds 1 to 3 each PASS, 106 of 238 windows together (run drc-r12) | sign-off routing, drc, lvs |
+| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r13) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-r13) | sign-off routing, drc, lvs |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | models within 2.11 ps of flat timing (run handoff-r13) | models within 1.70 ps of flat timing (run handoff-r13) | `make handoff` |
 | Scan | eight chains, full scan | 7 x 1,122 or 1,123 on clk, 428 on pclk | 7 x 1,128 or 1,129 on clk, 433 on pclk, spare flops included | `scripts/scan_shift_sim.sh` |
 | Control outputs after reset | never unknown | known after both resets | known after both resets | `make reset-x` |
@@ -199,7 +199,8 @@ Open:
   a sign-off run before and after the stage. The cause of the difference
   was not traced.
 - The DRC deck checks a sample of the die's windows on each run. Seeds 1
-  to 3 leave most windows undrawn (run drc-r13). An ECO is held to every
+  to 3 left 231 of variant a's 405 windows and 133 of variant b's 238
+  undrawn (run drc-r13). An ECO is held to every
   window that its new wiring crosses (run eco-trial).
 - The ECO trial's rtl check proved 8,345 of 8,396 registers and rested 51,
   far from the clones, on random cycles. `eco-drc` places the deck's
