@@ -155,6 +155,32 @@ enable freezes the record. Later firings, and the rearming before them, leave
 a frozen record as it is, so you can read it while the data path runs. To
 capture the next event into the record, clear and set ``CTRL.ENABLE``.
 
+Single-shot trigger
+~~~~~~~~~~~~~~~~~~~
+
+In variant b from release 1.4, ``CTRL.SINGLE`` makes the trigger single-shot.
+With ``SINGLE`` at 1, ``trig_out`` pulses only for the first firing after an
+enable, the one that freezes the record, 7 cycles after the zoom output as
+without ``SINGLE``. Later firings in that run still happen and rearm the
+trigger, but give no pulse. ``STATUS``, ``TRIG_INDEX``, ``RECORD_COUNT`` and
+the record do not depend on ``SINGLE``.
+With ``SINGLE`` at 0 the block behaves exactly as release 1.3.
+
+``SINGLE`` takes effect at the enable. A ``CTRL`` write loads ``SINGLE`` only
+if ``CTRL.ENABLE`` was 0 before the write, so you set it together with
+``ENABLE`` or while the data path is stopped. A ``CTRL`` write while
+``ENABLE`` is 1, the write that stops the data path included, leaves
+``SINGLE`` as it is, and ``CTRL`` always reads the value in effect. The
+``clk`` side copies ``SINGLE`` with the configuration (see Configuration and
+enable).
+
+A reset of ``rst_n`` alone while ``ENABLE`` is 1 restarts the run, so in
+single-shot mode it gives one more pulse, at the first firing after the
+restart, without a new enable. In variant a, and in variant b before
+release 1.4, ``CTRL[1]`` is reserved: it reads 0 and a write to it has no
+effect. You can tell whether a block has ``SINGLE`` only by writing it while
+``ENABLE`` is 0 and reading it back.
+
 Pretrigger record
 -----------------
 
@@ -202,7 +228,8 @@ handshake, and the access waits until the ``clk`` side answers (about five
      - ``CTRL``
      - RW
      - 0
-     - [0] ``ENABLE``: the data path runs
+     - [0] ``ENABLE``: the data path runs; [1] ``SINGLE``: single-shot
+       trigger (variant b from release 1.4, see Trigger)
    * - 0x008
      - ``STATE``
      - RO
@@ -327,8 +354,9 @@ Configuration and enable
 ------------------------
 
 Write the configuration registers (0x010 to 0x030) while ``CTRL.ENABLE`` is
-0, then set ``CTRL.ENABLE``. The ``clk`` side copies the configuration in
-every cycle in which it sees the data path disabled and holds its copy while
+0, then set ``CTRL.ENABLE``. The ``clk`` side copies the configuration, and
+``CTRL.SINGLE`` where the block has it, in every cycle in which it sees the
+data path disabled and holds its copy while
 it runs, so the registers always show the values in effect. Enabling clears
 the NCO phase, all filter history (the first outputs see zero history), the
 smoother, the trigger state, the record position and the ``clk`` side
@@ -364,6 +392,17 @@ Requests that meet
        ``CTRL.ENABLE`` is 1
      - ``pslverr``; the register is unchanged. ``CTRL`` can always be
        written.
+   * - ``CTRL`` write while ``CTRL.ENABLE`` is 1 (variant b from
+       release 1.4), for example 3 over 1, or 0 to stop
+     - ``ENABLE`` takes the written bit 0. ``SINGLE`` is unchanged, and
+       ``CTRL`` reads the value in effect (1 after a write of 3 over 1).
+   * - ``CTRL`` write that sets ``ENABLE`` and ``SINGLE`` together
+     - The run starts single-shot. The ``clk`` side copies ``SINGLE`` at
+       least once more after the write before the data path starts.
+   * - ``CTRL`` write in the first ``pclk`` cycles after a reset of
+       ``rst_n`` alone, with ``CTRL.ENABLE`` at 1
+     - ``SINGLE`` is unchanged, because ``ENABLE`` is 1, so the restarted
+       run uses the value that was in effect before the reset.
    * - ``DECIM`` written with a value below 2 or above 256 (the whole
        32-bit write data is compared)
      - ``pslverr``; the register is unchanged
@@ -438,9 +477,11 @@ below are rising edges of the domain's own clock.
 
 A reset of ``rst_n`` alone keeps the APB registers. The ``clk`` side then
 copies the configuration again, and if ``CTRL.ENABLE`` is still 1 the data
-path restarts with cleared history on the configured values. A reset of
-``presetn`` alone clears the APB registers to their reset values and so
-disables the data path. The coefficient and record memories keep their
+path restarts with cleared history on the configured values. With
+``CTRL.SINGLE`` at 1 the restarted run gives one more ``trig_out`` pulse, at
+its first firing. A reset of ``presetn`` alone clears the APB registers to
+their reset values, ``CTRL.SINGLE`` included, and so disables the data
+path. The coefficient and record memories keep their
 contents through either reset.
 
 Scan

@@ -186,18 +186,41 @@ ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
 SIGNOFF_THREADS ?= 4
 
-.PHONY: eco-metal eco-sources eco-checks eco-drc
+.PHONY: eco-metal eco-sources eco-synth eco-checks eco-drc
+
+comma := ,
+space := $(empty) $(empty)
 
 eco-sources:
 	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
 	@test -s $(ECO_SOURCE)/metal.txt || { echo "eco: FAIL, no $(ECO_SOURCE)/metal.txt"; exit 1; }
 	@rm -rf $(ECO_DIR)/source
-	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no source patches in $(ECO_SOURCE), the released sources stand"; exit 0; fi; \
-	  mkdir -p $(ECO_DIR)/source && cp -r $(ECO_COPIED) $(ECO_DIR)/source/ || exit 1; \
-	  for patch in $(ECO_PATCHES); do \
-	    echo "eco: applying $$patch to the copy in $(ECO_DIR)/source"; \
-	    patch -p1 --batch --forward -d $(ECO_DIR)/source < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
-	  done
+	@mkdir -p $(ECO_DIR)/source && cp -r $(ECO_COPIED) $(ECO_DIR)/source/
+	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no source patches in $(ECO_SOURCE), the copy holds the released sources"; fi
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco: applying $$patch to the copy in $(ECO_DIR)/source"; \
+	  patch -p1 --batch --forward -d $(ECO_DIR)/source < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/relocate_design.py $(DESIGN) --prefix $(ECO_DIR)/source --folders $(subst $(space),$(comma),$(ECO_COPIED)) \
+	  --out $(ECO_DESIGN)
+
+# Synthesis of the ECO's sources at release settings, which the ECO's equivalence check compares with
+# Without source patches the sources are the released ones, and so is their synthesis.
+ECO_DESIGN = $(ECO_DIR)/source/$(DESIGN)
+ECO_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO_DESIGN) 2>/dev/null)
+
+$(ECO_DIR)/synth.stamp: eco-sources backend-force
+	$(call backend_stamp,$(ECO_DESIGN) $(ECO_RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC) $(FLOW_BUILD)/synth.v)
+
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	@mkdir -p $(ECO_DIR)/logs
+	@if [ -z "$(ECO_PATCHES)" ]; then cp $(FLOW_BUILD)/synth.v $@; echo "eco: synthesis of the released sources copied"; exit 0; fi; \
+	  echo "eco: synthesis of the patched sources, log in $(ECO_DIR)/logs/synth.log"; \
+	  $(STAGE_LIMIT) $(SYNTH_RUN) $(ECO_DESIGN) $(ECO_DIR)/synth $(SDC_FUNC) $(THREADS) > $(ECO_DIR)/logs/synth.log 2>&1 \
+	    || { tail -20 $(ECO_DIR)/logs/synth.log; echo "eco: synthesis failed"; exit 1; }; \
+	  cp $(ECO_DIR)/synth/synth.v $@; grep "^synth:" $(ECO_DIR)/logs/synth.log
+
+eco-synth: $(ECO_DIR)/synth.v
 
 $(ECO_DIR)/eco.stamp: eco-sources backend-force
 	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_SPARES); do \
@@ -213,7 +236,7 @@ $(ECO_DIR)/gds.stamp: $(ECO_DIR)/eco.odb backend-force
 $(ECO_DIR)/$(FLOW_TOP).gds: $(ECO_DIR)/gds.stamp
 	$(call stream_gds,$(ECO_DIR)/eco.def,$@,$(ECO_DIR)/logs/gds.log)
 
-eco-metal: $(ECO_DIR)/$(FLOW_TOP).gds
+eco-metal: $(ECO_DIR)/$(FLOW_TOP).gds $(ECO_DIR)/synth.v
 
 # Scan shift through the ECO's netlist, and the spares that its patch does not take still as inserted
 ECO_TAKEN = $(shell awk '$$1 == "spare" { printf "%s%s", sep, $$2; sep = "," }' $(ECO_SOURCE)/metal.txt 2>/dev/null)

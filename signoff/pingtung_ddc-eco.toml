@@ -8,7 +8,8 @@ include = [
   "eco/$eco/signoff.toml",
 ]
 name = "pingtung_ddc-$variant-eco-$eco"
-design = "designs/$variant.json"
+# The ECO's sources are a copy with its patches applied, built by make eco-metal
+design = "$folder/source/designs/$variant.json"
 
 # Only variant b holds spares. An ECO is chosen with -D eco=NAME and built by make eco-metal into its folder.
 [vars]
@@ -17,9 +18,9 @@ eco = "trial"
 backend = "build/$variant/backend"
 folder = "build/$variant/eco_$eco"
 
-# A metal-only ECO changes no RTL, so the netlist to prove against is the released synthesis
+# The netlist to prove against is the synthesis of the ECO's sources, the released one where it patches none
 [files]
-synth = "build/$variant/flow/synth.v"
+synth = "$folder/synth.v"
 def = "$folder/eco.def"
 gds = "$folder/pingtung_ddc.gds"
 
