@@ -201,7 +201,7 @@ eco-sources:
 	  echo "eco: applying $$patch to the copy in $(ECO_DIR)/source"; \
 	  patch -p1 --batch --forward -d $(ECO_DIR)/source < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
 	done
-	@$(PYTHON_EXE) scripts/relocate_design.py $(DESIGN) --prefix $(ECO_DIR)/source --folders $(subst $(space),$(comma),$(ECO_COPIED)) \
+	@$(PYTHON_EXE) scripts/relocate_design.py $(ECO_DESIGN) --prefix $(ECO_DIR)/source --folders $(subst $(space),$(comma),$(ECO_COPIED)) \
 	  --out $(ECO_DESIGN)
 
 # Synthesis of the ECO's sources at release settings, which the ECO's equivalence check compares with

@@ -1,0 +1,11 @@
+# Single-shot trigger
+
+# The single-shot bit crosses as the other configuration registers do
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_regs.ctrl_single"]
+reason = "CTRL.SINGLE, loaded only while the data path is stopped and copied into the clk shadow cfg_single only while the synchronized enable is 0"
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0
