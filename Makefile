@@ -278,12 +278,18 @@ reset-x:
 # Every stage from a clean checkout to GDS and the hand-off, then the sign-off command and the project's checks
 # The checks judge the layout just built, so make is told not to remake it for them. Each step runs even when
 # an earlier one failed, except after a failed build, and only a SIGNOFF PASS verdict counts as signed off.
+# Where the variant's release carries an ECO (RELEASE_ECO), its base is built and signed off first and must be
+# the layout that the ECO was written for. The ECO is then built on it, signed off under its own configuration
+# and checked, and the hand-off views come from its layout.
 SIGNOFF_STAGES ?= place cts groute route eco vt gds
 SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x
+ECO_SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim check-spares reset-x eco-drc
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS ?= $(VARIANT_BUILD)/signoff_logs
 SIGNOFF_TIMEOUT ?= 4h
 SIGNOFF_HELD = -o $(FINAL).odb -o $(BACKEND_DIR)/$(TOP).gds
+ECO_CHECK_ROWS = $(patsubst eco-eco-%,eco-%,$(addprefix eco-,$(ECO_SIGNOFF_CHECKS)))
+ECO_STEPS = eco-base eco-build handoff "eco signoff run" $(ECO_CHECK_ROWS)
 
 # Call make by MAKE_COMMAND, so that make -n prints this recipe and runs none of it
 SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory
@@ -292,33 +298,49 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@rm -f $(SIGNOFF_LOGS)/*.log $(SIGNOFF_LOGS)/summary.txt
 	@summary=$(SIGNOFF_LOGS)/summary.txt; failed=0; \
-	row() { printf '  %-20s %-8s %6s  %s\n' "$$1" "$$2" "$$3" "$$4" >> $$summary; }; \
+	row() { printf '  %-24s %-8s %6s  %s\n' "$$1" "$$2" "$$3" "$$4" >> $$summary; }; \
 	detail() { { grep ': FAIL' $$1 || grep -v -E -e '^make.*\] Error [0-9]+$$' -e '^\s*$$' $$1; } | tail -1 | cut -c1-100; }; \
 	step() { \
-	  name=$$1; shift; log=$(SIGNOFF_LOGS)/$$name.log; echo "signoff: $$name, log in $$log"; start=$$SECONDS; \
-	  if "$$@" > $$log 2>&1; then row $$name PASS $$((SECONDS - start)) "$$(detail $$log)"; return 0; fi; \
-	  row $$name FAIL $$((SECONDS - start)) "$$(detail $$log)"; failed=$$((failed + 1)); return 1; }; \
+	  name=$$1; shift; log=$(SIGNOFF_LOGS)/$${name// /_}.log; echo "signoff: $$name, log in $$log"; start=$$SECONDS; \
+	  if "$$@" > $$log 2>&1; then row "$$name" PASS $$((SECONDS - start)) "$$(detail $$log)"; return 0; fi; \
+	  row "$$name" FAIL $$((SECONDS - start)) "$$(detail $$log)"; failed=$$((failed + 1)); return 1; }; \
+	verdict() { \
+	  name=$$1; shift; log=$(SIGNOFF_LOGS)/$${name// /_}.log; echo "signoff: $$name, log in $$log"; start=$$SECONDS; \
+	  timeout $(SIGNOFF_TIMEOUT) "$$@" > $$log 2>&1; \
+	  line=$$(grep '^SIGNOFF ' $$log | tail -1); took=$$((SECONDS - start)); \
+	  case "$$line" in \
+	    "SIGNOFF PASS"*) row "$$name" PASS $$took "$$line";; \
+	    "") row "$$name" FAIL $$took "no verdict line: $$(detail $$log)"; failed=$$((failed + 1));; \
+	    *) row "$$name" "$$(echo $$line | cut -d' ' -f2)" $$took "$$(echo $$line | cut -c1-100)"; failed=$$((failed + 1));; \
+	  esac; }; \
+	not_run() { reason=$$1; shift; for name in "$$@"; do row "$$name" "NOT RUN" 0 "$$reason"; failed=$$((failed + 1)); done; }; \
 	built=0; \
 	if [ -z "$(strip $(SIGNOFF_STAGES))" ]; then \
 	  row build SKIPPED 0 "no stages given, so the layout was not rebuilt"; failed=$$((failed + 1)); built=1; \
 	elif step build $(SIGNOFF_MAKE) $(SIGNOFF_STAGES); then built=1; fi; \
 	if [ $$built = 1 ]; then \
-	  step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff; \
-	  log=$(SIGNOFF_LOGS)/signoff_run.log; echo "signoff: signoff run, log in $$log"; start=$$SECONDS; \
-	  timeout $(SIGNOFF_TIMEOUT) signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) $(SIGNOFF_ARGS) > $$log 2>&1; \
-	  verdict=$$(grep '^SIGNOFF ' $$log | tail -1); took=$$((SECONDS - start)); \
-	  case "$$verdict" in \
-	    "SIGNOFF PASS"*) row "signoff run" PASS $$took "$$verdict";; \
-	    "") row "signoff run" FAIL $$took "no verdict line: $$(detail $$log)"; failed=$$((failed + 1));; \
-	    *) row "signoff run" "$$(echo $$verdict | cut -d' ' -f2)" $$took "$$(echo $$verdict | cut -c1-100)"; \
-	       failed=$$((failed + 1));; \
-	  esac; \
+	  $(if $(RELEASE_ECO),,step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff;) \
+	  verdict "signoff run" signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) $(SIGNOFF_ARGS); \
 	  for check in $(SIGNOFF_CHECKS); do step $$check $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $$check; done; \
+	  $(if $(RELEASE_ECO),$(signoff_eco)) \
 	else \
-	  for check in handoff "signoff run" $(SIGNOFF_CHECKS); do row "$$check" "NOT RUN" 0 "the build failed"; failed=$$((failed + 1)); done; \
+	  not_run "the build failed" $(if $(RELEASE_ECO),,handoff) "signoff run" $(SIGNOFF_CHECKS) $(if $(RELEASE_ECO),$(ECO_STEPS)); \
 	fi; \
-	echo "signoff: summary"; printf '  %-20s %-8s %6s  %s\n' step result seconds detail; cat $$summary; \
+	echo "signoff: summary"; printf '  %-24s %-8s %6s  %s\n' step result seconds detail; cat $$summary; \
 	if [ $$failed = 0 ]; then echo "signoff: SIGNED OFF, every step passed"; \
 	else echo "signoff: NOT SIGNED OFF, $$failed of $$(wc -l < $$summary) steps did not pass"; exit 1; fi
+
+# The ECO part of the sign-off recipe
+define signoff_eco
+if step eco-base $(SIGNOFF_MAKE) ECO=$(ECO) eco-base \
+  && step eco-build $(SIGNOFF_MAKE) $(SIGNOFF_HELD) ECO=$(ECO) eco-metal; then \
+  step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $(ECO_HELD) HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_GDS=$(ECO_DIR)/$(TOP).gds handoff; \
+  verdict "eco signoff run" signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS); \
+  for check in $(ECO_SIGNOFF_CHECKS); do \
+    step eco-$${check#eco-} $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $(ECO_HELD) $(ECO_CHECK_VARS) $$check; done; \
+else \
+  not_run "the ECO was not built" handoff "eco signoff run" $(ECO_CHECK_ROWS); \
+fi;
+endef
 
 # ==== Hand-off views, reset check and full sign-off: end ====

@@ -112,7 +112,8 @@ vt: $(BACKEND_DIR)/vt.odb
 
 # Final layout, which the GDS and the checks below read
 FINAL_STAGE ?= vt
-FINAL = $(BACKEND_DIR)/$(FINAL_STAGE)
+FINAL ?= $(BACKEND_DIR)/$(FINAL_STAGE)
+CHECK_DIR ?= $(BACKEND_DIR)
 
 # Stream the final layout
 $(BACKEND_DIR)/gds.stamp: $(FINAL).odb backend-force
@@ -128,35 +129,37 @@ clock-report: $(BACKEND_DIR)/cts.odb
 	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_cts,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_cts.txt)
 
 clock-report-final: $(FINAL).odb
-	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_final,CLOCK_REPORT_FILE=$(BACKEND_DIR)/reports/clock_final.txt CLOCK_REPORT_PARASITICS=extract)
+	$(call backend_run,scripts/clock_report.tcl,$<,,clock_report_final,CLOCK_REPORT_FILE=$(CHECK_DIR)/reports/clock_final.txt CLOCK_REPORT_PARASITICS=extract,$(CHECK_DIR))
 
 # The specification's starting utilization is 53%, held here to within 3 points
 utilization: $(PLACED_DB)
 	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization,UTILIZATION_MIN=50 UTILIZATION_MAX=56)
 
 utilization-final: $(FINAL).odb
-	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization_final)
+	$(call backend_run,scripts/measure_utilization.tcl,$<,,utilization_final,,$(CHECK_DIR))
 
 vt-mix: $(FINAL).odb
-	$(call backend_run,scripts/measure_vt_mix.tcl,$<,,vt_mix)
+	$(call backend_run,scripts/measure_vt_mix.tcl,$<,,vt_mix,,$(CHECK_DIR))
 
 leakage: $(FINAL).odb
-	$(call backend_run,scripts/measure_leakage.tcl,$<,,leakage)
+	$(call backend_run,scripts/measure_leakage.tcl,$<,,leakage,,$(CHECK_DIR))
 
 scan-shift-sim: $(FINAL).odb
-	@mkdir -p $(BACKEND_DIR)/logs
-	@echo "backend: scan shift simulation, log in $(BACKEND_DIR)/logs/scan_shift_sim.log"
-	@timeout 30m scripts/scan_shift_sim.sh $(FINAL).v $(SCAN_CHAINS) $(FLOW_TOP) $(BACKEND_DIR)/scan_sim \
-	  > $(BACKEND_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(BACKEND_DIR)/logs/scan_shift_sim.log; exit 1; }
-	@grep "^scan_shift_sim:" $(BACKEND_DIR)/logs/scan_shift_sim.log
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "backend: scan shift simulation of $(FINAL).v, log in $(CHECK_DIR)/logs/scan_shift_sim.log"
+	@timeout 30m scripts/scan_shift_sim.sh $(FINAL).v $(SCAN_CHAINS) $(FLOW_TOP) $(CHECK_DIR)/scan_sim \
+	  > $(CHECK_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(CHECK_DIR)/logs/scan_shift_sim.log; exit 1; }
+	@grep "^scan_shift_sim:" $(CHECK_DIR)/logs/scan_shift_sim.log
 
-# Spare cells of the final layout against the spare stage's listing
+# Spare cells of the final layout against the spare stage's listing, less those that an ECO takes
+SPARES_TAKEN ?=
+
 check-spares: $(FINAL).odb
-	@mkdir -p $(BACKEND_DIR)/logs
-	@echo "backend: spare cells, log in $(BACKEND_DIR)/logs/check_spares.log"
-	@timeout 10m python3 scripts/check_spares.py $(FLOW_BUILD)/spares.tsv $(FINAL).def \
-	  > $(BACKEND_DIR)/logs/check_spares.log 2>&1 || { tail -25 $(BACKEND_DIR)/logs/check_spares.log; exit 1; }
-	@cat $(BACKEND_DIR)/logs/check_spares.log
+	@mkdir -p $(CHECK_DIR)/logs
+	@echo "backend: spare cells of $(FINAL).def, log in $(CHECK_DIR)/logs/check_spares.log"
+	@timeout 10m python3 scripts/check_spares.py $(FLOW_BUILD)/spares.tsv $(FINAL).def $(if $(SPARES_TAKEN),--used "$(SPARES_TAKEN)") \
+	  > $(CHECK_DIR)/logs/check_spares.log 2>&1 || { tail -25 $(CHECK_DIR)/logs/check_spares.log; exit 1; }
+	@cat $(CHECK_DIR)/logs/check_spares.log
 
 backend-checks: clock-report clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares
 
@@ -175,7 +178,11 @@ path-groups: $(FINAL).odb
 # the final layout of the back end. That layout is read as it stands and never remade here, because the ECO
 # must keep its base layers. Source patches in eco/NAME/*.patch are applied to a copy of the sources in the
 # ECO's folder, so that the released design still builds from the checkout.
-ECO ?=
+# Variant b's release carries the ECO single, which is also the ECO that these targets build unless ECO names
+# another.
+RELEASE_ECO_b := single
+RELEASE_ECO := $(RELEASE_ECO_$(VARIANT))
+ECO ?= $(RELEASE_ECO)
 ECO_SOURCE = eco/$(ECO)
 ECO_DIR = $(VARIANT_BUILD)/eco_$(ECO)
 ECO_BASE = $(BACKEND_DIR)/vt
@@ -186,7 +193,7 @@ ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
 SIGNOFF_THREADS ?= 4
 
-.PHONY: eco-metal eco-sources eco-synth eco-checks eco-drc
+.PHONY: eco-metal eco-sources eco-synth eco-base eco-checks eco-drc
 
 comma := ,
 space := $(empty) $(empty)
@@ -222,9 +229,17 @@ $(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
 
 eco-synth: $(ECO_DIR)/synth.v
 
-$(ECO_DIR)/eco.stamp: eco-sources backend-force
-	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_SPARES); do \
+# The layout that the patch was written for, by the hash of its DEF in eco/NAME/base.sha256
+eco-base:
+	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
+	@for file in $(ECO_BASE).odb $(ECO_BASE).def $(ECO_SPARES) $(ECO_SOURCE)/base.sha256; do \
 	  test -s $$file || { echo "eco: FAIL, no $$file; build the final layout first"; exit 1; }; done
+	@expected=$$(awk 'NF { print $$1; exit }' $(ECO_SOURCE)/base.sha256); actual=$$(sha256sum < $(ECO_BASE).def | cut -d' ' -f1); \
+	  if [ "$$expected" != "$$actual" ]; then \
+	    echo "eco: FAIL, $(ECO_BASE).def has sha256 $$actual, not the base $$expected of $(ECO_SOURCE)"; exit 1; fi; \
+	  echo "eco: PASS, $(ECO_BASE).def is the base of $(ECO_SOURCE) (sha256 $$actual)"
+
+$(ECO_DIR)/eco.stamp: eco-sources eco-base backend-force
 	$(call backend_stamp,flow/eco_metal.tcl $(ECO_BASE).odb $(ECO_SPARES) $(ECO_SOURCE)/metal.txt $(BACKEND_COMMON),$(BACKEND_THREADS))
 
 $(ECO_DIR)/eco.odb: $(ECO_DIR)/eco.stamp
@@ -239,19 +254,16 @@ $(ECO_DIR)/$(FLOW_TOP).gds: $(ECO_DIR)/gds.stamp
 eco-metal: $(ECO_DIR)/$(FLOW_TOP).gds $(ECO_DIR)/synth.v
 
 # Scan shift through the ECO's netlist, and the spares that its patch does not take still as inserted
+# The checks of the final layout run on the ECO's layout with these settings, and make is told not to remake it.
+ECO_CHECK_VARS = ECO=$(ECO) FINAL=$(ECO_DIR)/eco CHECK_DIR=$(ECO_DIR) RESET_X_DESIGN=$(ECO_DESIGN) \
+  RESET_X_DIR=$(ECO_DIR)/reset_x SPARES_TAKEN=$(ECO_TAKEN)
+ECO_HELD = -o $(ECO_DIR)/eco.odb -o $(ECO_DIR)/eco.stamp
 ECO_TAKEN = $(shell awk '$$1 == "spare" { printf "%s%s", sep, $$2; sep = "," }' $(ECO_SOURCE)/metal.txt 2>/dev/null)
 
 eco-checks:
 	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
 	@test -s $(ECO_DIR)/eco.v || { echo "eco: FAIL, no $(ECO_DIR)/eco.v"; exit 1; }
-	@mkdir -p $(ECO_DIR)/logs
-	@echo "eco: scan shift simulation, log in $(ECO_DIR)/logs/scan_shift_sim.log"
-	@timeout 30m scripts/scan_shift_sim.sh $(ECO_DIR)/eco.v $(SCAN_CHAINS) $(FLOW_TOP) $(ECO_DIR)/scan_sim \
-	  > $(ECO_DIR)/logs/scan_shift_sim.log 2>&1 || { tail -20 $(ECO_DIR)/logs/scan_shift_sim.log; exit 1; }
-	@grep "^scan_shift_sim:" $(ECO_DIR)/logs/scan_shift_sim.log
-	@echo "eco: spares against the listing, taken: $(ECO_TAKEN)"
-	@$(PYTHON_EXE) scripts/check_spares.py $(ECO_SPARES) $(ECO_DIR)/eco.def --used "$(ECO_TAKEN)" \
-	  | tee $(ECO_DIR)/logs/check_spares.log | grep -E "^check_spares: [^ ]"
+	@$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_CHECK_VARS) scan-shift-sim check-spares
 
 # DRC of an ECO at further seeds until every window that its rerouted nets cross has been drawn
 # The deck checks a sample of the die's windows at each seed. A seed's run is kept while the GDS that it

@@ -22,6 +22,7 @@ def main():
     folders = set(args.folders.split(","))
 
     # Move every listed source that lies in a copied folder
+    # The constraints stay where the sign-off configuration's modes name them.
     design = json.load(open(args.design))
     moved = 0
     for key in ("files", "inc"):
@@ -34,9 +35,6 @@ def main():
             moved += sum(path.startswith(args.prefix + "/") for path in bench[key])
     if design.get("model"):
         design["model"] = relocate(design["model"], args.prefix, folders)
-    flow = design.get("flow") or {}
-    if "sdc" in flow:
-        flow["sdc"] = [relocate(path, args.prefix, folders) for path in flow["sdc"]]
     if moved == 0:
         print(f"relocate_design: FAIL, no source of {args.design} lies in {sorted(folders)}")
         return 1
