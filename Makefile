@@ -31,7 +31,7 @@ export FLOW_VARIANT := $(VARIANT)
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
-.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures clean FORCE
+.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures doc-eco-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -208,6 +208,10 @@ picture: $(BUILD)/place_units.png $(BUILD)/final.png
 doc-pictures: picture
 	magick $(BUILD)/final.png -resize 1600x -strip doc/layout_$(VARIANT).png
 	magick $(BUILD)/place_units.png -resize 1600x -strip doc/placement_$(VARIANT).png
+
+# The region of variant b's release ECO
+doc-eco-picture: eco-picture
+	magick $(ECO_DIR)/eco_region.png -resize 1200x -colors 128 -strip doc/eco_$(ECO).png
 
 # ==== Hand-off views, reset check and full sign-off: begin ====
 

@@ -193,7 +193,7 @@ ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
 SIGNOFF_THREADS ?= 4
 
-.PHONY: eco-metal eco-sources eco-synth eco-base eco-checks eco-drc
+.PHONY: eco-metal eco-sources eco-synth eco-base eco-checks eco-picture eco-drc
 
 comma := ,
 space := $(empty) $(empty)
@@ -264,6 +264,21 @@ eco-checks:
 	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
 	@test -s $(ECO_DIR)/eco.v || { echo "eco: FAIL, no $(ECO_DIR)/eco.v"; exit 1; }
 	@$(MAKE) --no-print-directory $(ECO_HELD) $(ECO_CHECK_VARS) scan-shift-sim check-spares
+
+# Picture of the ECO's region, with its taken spares ringed, its rerouted clock leaves in cyan and its other nets
+# in magenta over the dimmed layout
+ECO_PICTURE_RESOLUTION ?= 0.05
+
+eco-picture:
+	@test -s $(ECO_DIR)/eco.def || { echo "eco_picture: FAIL, no $(ECO_DIR)/eco.def"; exit 1; }
+	@mkdir -p $(ECO_DIR)/logs
+	$(PYTHON_EXE) scripts/eco_picture.py $(ECO_BASE).def $(ECO_DIR)/eco.def $(ECO_SOURCE)/metal.txt \
+	  --resolution $(ECO_PICTURE_RESOLUTION) --area $(ECO_DIR)/picture_area.txt --overlay $(ECO_DIR)/picture.mvg
+	PICTURE_DEF=$(ECO_DIR)/eco.def PICTURE_PNG=$(ECO_DIR)/region.png PICTURE_AREA=$(ECO_DIR)/picture_area.txt \
+	  PICTURE_RESOLUTION=$(ECO_PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen timeout 30m openroad -no_splash -exit flow/picture.tcl \
+	  > $(ECO_DIR)/logs/picture.log 2>&1 || { tail $(ECO_DIR)/logs/picture.log; exit 1; }
+	magick $(ECO_DIR)/region.png -modulate 60,25 \( -background none mvg:$(ECO_DIR)/picture.mvg \) -composite $(ECO_DIR)/eco_region.png
+	@echo "eco_picture: wrote $(ECO_DIR)/eco_region.png"
 
 # DRC of an ECO at further seeds until every window that its rerouted nets cross has been drawn
 # The deck checks a sample of the die's windows at each seed. A seed's run is kept while the GDS that it

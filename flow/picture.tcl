@@ -69,4 +69,10 @@ if {[info exists ::env(PICTURE_UNITS)]} {
 # Show the cells and macros without the power grid over them
 set dbu [expr {double([$block getDefUnits])}]
 set area [list [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+if {[info exists ::env(PICTURE_AREA)]} {
+  set handle [open $::env(PICTURE_AREA)]
+  set area [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+  if {[llength $area] != 4} { error "$::env(PICTURE_AREA): expected x1 y1 x2 y2" }
+}
 save_image -resolution $resolution -area $area -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
