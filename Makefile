@@ -31,7 +31,7 @@ export FLOW_VARIANT := $(VARIANT)
 
 RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
 
-.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function halfbands picture doc-pictures doc-eco-picture clean FORCE
+.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -145,19 +145,30 @@ function:
 	$(STAGE_LIMIT) signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) --only $(FUNCTION_CHECKS) --out $(VARIANT_BUILD)/function 2>&1 | tee $(LOGS)/function.log | grep -vE "^(note|  )"
 	@tail -1 $(LOGS)/function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== function checks failed"; exit 1; }
 
+# The same checks on the sources of variant b's release ECO, its patches applied
+eco-function:
+	@mkdir -p $(LOGS)
+	$(MAKE) --no-print-directory VARIANT=b eco-sources
+	$(STAGE_LIMIT) signoff run $(ECO_SIGNOFF) -D variant=b -D eco=$(RELEASE_ECO_b) --only $(FUNCTION_CHECKS) \
+	  --out build/b/eco_$(RELEASE_ECO_b)/function 2>&1 | tee build/b/eco_function.log | grep -vE "^(note|  )"
+	@tail -1 build/b/eco_function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== ECO function checks failed"; exit 1; }
+
 # Halfband coefficients against their design script and response limits
 halfbands:
 	python3 scripts/design_halfbands.py --check
 
 # Continuous integration: for each variant, the function checks beside the flow through global placement, then
-# equivalence. Each step notes its success in build/ci_steps.txt; every step runs even after a failure, and the
+# equivalence; and the function checks of variant b's release ECO on its patched sources. Each step notes its success in build/ci_steps.txt; every step runs even after a failure, and the
 # last line counts them.
 CI_VARIANTS = a b
-CI_STEPS = halfbands $(foreach variant,$(CI_VARIANTS),function-$(variant) ci-flow-$(variant) equivalence-$(variant))
+CI_STEPS = halfbands eco-function $(foreach variant,$(CI_VARIANTS),function-$(variant) ci-flow-$(variant) equivalence-$(variant))
 CI_LOG = build/ci_steps.txt
 
 ci-step-halfbands:
 	$(MAKE) --no-print-directory halfbands && echo "ci-step halfbands ok" >> $(CI_LOG)
+
+ci-step-eco-function:
+	$(MAKE) --no-print-directory eco-function && echo "ci-step eco-function ok" >> $(CI_LOG)
 
 ci-step-function-%: FORCE
 	$(MAKE) --no-print-directory VARIANT=$* function && echo "ci-step function-$* ok" >> $(CI_LOG)

@@ -7,8 +7,9 @@ five MACs per rail was reviewed on its own against the requirements, the
 specification and the floorplan, which gave R22 to R26. Derivative B, which
 holds the coefficient word in two 256x64 macros, brought R27 to R29 with its
 plan, and its own review against the requirements, the specification and its
-floorplan gave R30 to R35. A review of release 1.1 gave R36, and the plan
-for spare cells and metal-only ECOs in release 1.3 gave R37 to R46. Each finding
+floorplan gave R30 to R35. A review of release 1.1 gave R36, the plan
+for spare cells and metal-only ECOs in release 1.3 gave R37 to R46, and the
+plan for the single-shot trigger of release 1.4 gave R47 to R50. Each finding
 below gives the failing case, its severity, the fix that the design carries,
 and the test or run that covers it. A row whose last column says "open" is
 not covered yet.
@@ -424,3 +425,49 @@ not covered yet.
      - The README states the project's list as empty, narrower than the
        lock's.
      - the lock check of runs release-a4 and release-b3
+   * - R47
+     - ``CTRL`` can be written while the data path runs. A write of 3 over
+       1 makes ``CTRL`` read 3 while the run stays not single-shot. After a
+       reset of ``rst_n`` alone with ``ENABLE`` at 1, the shadow copies
+       ``SINGLE`` until the synchronized enable rises, so a ``CTRL`` write in
+       the first cycles after that reset can change ``SINGLE`` inside the
+       last copy and make the run single-shot or not at random, while the
+       crossing check still passes.
+     - serious
+     - A ``CTRL`` write loads ``SINGLE`` only if ``ENABLE`` was 0 before
+       it, one more spare gate, so ``SINGLE`` changes only while the
+       ``clk`` side copies it or in the write that starts the run.
+     - bench test ``single_control`` (a write of 3 over 1, ``SINGLE`` with
+       ``ENABLE`` in one write, a stop and a new ``SINGLE``) and
+       ``single_reset`` (a ``CTRL`` write in the first ``pclk`` cycle after
+       an ``rst_n`` reset with ``ENABLE`` at 1), on the patched RTL and the
+       ECO's netlist; the crossings check of run eco-single
+   * - R48
+     - If the record set ``triggered`` from the firing decision rather
+       than from the trigger register's output, the gate would withhold the
+       first pulse too.
+     - minor
+     - The gate takes ``triggered`` as the record sets it, from the
+       trigger register, and the bench shows that the first pulse passes
+       where firings are closest.
+     - bench test ``single_shot``: D = 2, ``MIN_DURATION`` 0,
+       ``REARM_LEVEL`` above ``ARM_LEVEL``, exactly one pulse, 7 cycles
+       after the zoom output of the first firing
+   * - R49
+     - The spare check fails on any connected spare, so on the ECO's
+       layout, which becomes variant b's released design, it fails on the
+       spares that the ECO took.
+     - minor
+     - The spare check of the ECO's layout is given the ECO's list of
+       taken spares.
+     - the step eco-check-spares of variant b's ``make signoff`` (run
+       release-b4)
+   * - R50
+     - A reset of ``rst_n`` alone while ``ENABLE`` is 1 restarts the run
+       and clears ``triggered``, so single-shot mode gives a second pulse
+       without a new enable. Software can find ``SINGLE`` only by writing it
+       and reading it back, and variant a reads it as 0.
+     - minor
+     - The interface states both.
+     - bench test ``single_reset``: ``rst_n`` alone in mid-run with
+       ``SINGLE`` set

@@ -312,6 +312,43 @@ Liberty models. The LEF, the pin order and every cell's place stay as they
 are. A change that needs more cells than a column's spares, or a cell type
 that the mix does not hold, needs a new placement instead.
 
+Release 1.4 of variant b
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Variant b's base layers are those of release 1.3: its release 1.4 is
+release 1.3's final layout with the ECO ``single``, which adds the
+single-shot trigger (``CTRL.SINGLE``, Pingtung-DDC interface, section
+Single-shot trigger) in metal alone. No cell was added, moved or resized, so
+the LEF, the pin order, the cell placement and the GDS's base layers are
+release 1.3's. The GDS, the netlist, the SPEF and the Liberty models are
+new. Software that must work on both variants, or on release 1.3 of
+variant b, finds the bit by writing it while ``CTRL.ENABLE`` is 0 and
+reading it back, because ``CTRL[1]`` reads 0 where the bit does not exist.
+
+The ECO took 11 spares of the control column. The spares left after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Spare cells left, tie cells included
+     - Taken by ``single``
+   * - ``control``
+     - 64 of 75
+     - cluster 1: ``apbflop``, ``flop``, ``nor2``, ``nand2``, ``aoi22``,
+       ``and2``, ``or2``, ``inv`` (``INVx2``); cluster 2: ``nor2``, ``or2``;
+       cluster 4: ``and2``
+   * - ``zoom``
+     - 406 of 406
+     -
+   * - ``front_end``
+     - 168 of 168
+     -
+
+Cluster 1 of the control column keeps only its tie cell, its ``INVx4``, its
+two buffers, its XOR2, XNOR2 and OAI22. The next ECO near the register file
+should start from clusters 0, 2 and 3.
+
 Hand-off views
 --------------
 

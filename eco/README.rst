@@ -15,8 +15,11 @@ released layout stay as they are. Each folder here holds one ECO:
      - the connections that the stage makes, in the format below
    * - ``signoff.toml``
      - the ECO's bound on rerouted nets, a goal of its sign-off configuration
+   * - ``base.sha256``
+     - the hash of the final DEF that the patch was written for; the stage refuses any other
    * - ``*.patch``
-     - changes of RTL or tests, if the ECO has any, for ``patch -p1`` from the project's root
+     - changes of RTL or tests, if the ECO has any, for ``patch -p1`` from the project's root, each against
+       the locked file and applied in the order of their names
 
 Running an ECO
 --------------
@@ -31,17 +34,29 @@ remake it. Then, for the ECO in ``eco/trial``:
    signoff run signoff/pingtung_ddc-eco.toml -D eco=trial -j 4
    make VARIANT=b eco-drc ECO=trial
 
-``eco-metal`` applies the source patches to a copy of ``rtl``, ``tb``, ``tests``, ``designs`` and
-``constraints`` in ``build/b/eco_trial/source``, runs ``flow/eco_metal.tcl`` on ``build/b/backend/vt.odb``,
-and writes ``eco.odb``, ``eco.def``, ``eco.v`` and the GDS into ``build/b/eco_trial``. The stage prints the
-nets that it touched, setup and hold at both corners before and after, and its run time. It stops on any
-marker of the router's checker and on any change of a cell. ``eco-checks`` runs the scan shift simulation on
-the ECO's netlist and checks every spare that the patch does not take against the spare listing.
+``eco-metal`` copies ``rtl``, ``tb``, ``tests``, ``designs`` and ``constraints`` to
+``build/b/eco_trial/source``, applies the source patches to the copy and points the copy's design file at
+it, so that the released sources build and test unchanged. It synthesizes the copy at release settings
+(``synth.v``, the netlist that the ECO's equivalence check compares with; without source patches the
+released synthesis is copied). It checks that ``build/b/backend/vt.def`` is the base in ``base.sha256``,
+runs ``flow/eco_metal.tcl`` on ``build/b/backend/vt.odb``, and writes ``eco.odb``, ``eco.def``, ``eco.v``
+and the GDS into ``build/b/eco_trial``. The stage prints the nets that it touched, setup and hold at both
+corners before and after, the worst slack through each taken spare and its run time, and writes the worst
+paths through the taken spares to ``reports/eco_metal_spare_paths.rpt``. It stops on any marker of the
+router's checker and on any change of a cell. ``eco-checks`` runs the scan shift simulation on the ECO's
+netlist and checks every spare that the patch does not take against the spare listing.
+``eco-picture`` draws the ECO's region with its taken spares and rerouted nets.
+
+The ECO ``single`` is part of variant b's release: ``make VARIANT=b signoff`` builds and signs off the base,
+then builds this ECO, signs it off, runs the layout checks and ``eco-drc`` on it, and writes the hand-off
+views from its layout. ``make eco-function`` runs the bench, coverage and mutant checks on its patched
+sources, and is part of ``make ci``. With ``-D source=.`` the ECO's sign-off configuration takes the
+released sources and their locked testbench, which runs the released bench on the ECO's netlist.
 
 The DRC deck checks a fifth of the die's windows at each seed. ``eco-drc`` lists the windows that the
 rerouted nets cross (``drc_windows.tsv``) and runs the sign-off drc check at seeds 1, 2, 3 and on, each into
 its own folder, until every one of them has been drawn. It fails on a drc failure, and when a window is still
-undrawn after 16 seeds (``ECO_DRC_SEEDS``). A seed that passed on the same GDS is not run again.
+undrawn after 32 seeds (``ECO_DRC_SEEDS``). A seed that passed on the same GDS is not run again.
 
 The patch
 ---------

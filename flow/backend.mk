@@ -191,7 +191,7 @@ ECO_PATCHES = $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 ECO_COPIED = rtl tb tests designs constraints
 ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
-SIGNOFF_THREADS ?= 4
+SIGNOFF_THREADS ?= 8
 
 .PHONY: eco-metal eco-sources eco-synth eco-base eco-checks eco-picture eco-drc
 
@@ -283,7 +283,7 @@ eco-picture:
 # DRC of an ECO at further seeds until every window that its rerouted nets cross has been drawn
 # The deck checks a sample of the die's windows at each seed. A seed's run is kept while the GDS that it
 # checked stands, so that the procedure can go on where it stopped.
-ECO_DRC_SEEDS ?= 16
+ECO_DRC_SEEDS ?= 32
 
 eco-drc:
 	@test -n "$(ECO)" || { echo "eco_drc: name the ECO, as ECO=trial"; exit 1; }

@@ -209,4 +209,11 @@ dict for {name count} $taken {
   lassign [cell_slack [get_cells $name]] setup hold
   puts [format "eco_metal: %s worst setup slack %.1f ps, hold slack %.1f ps" $name $setup $hold]
 }
+
+# Report the worst setup path at SS and hold path at FF through any taken spare
+set spare_pins [get_pins -of_objects [get_cells [dict keys $taken]]]
+set report $::env(REPORT_DIR)/eco_metal_spare_paths.rpt
+report_checks -through $spare_pins -path_delay max -corner slow -format full_clock_expanded -digits 1 > $report
+report_checks -through $spare_pins -path_delay min -corner fast -format full_clock_expanded -digits 1 >> $report
+puts "eco_metal: worst paths through the taken spares in $report"
 puts "eco_metal: done in [expr {[clock seconds] - $start}] s"

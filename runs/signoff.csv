@@ -29,6 +29,21 @@ pingtung_ddc-b,setup_slack_ns,0.030121
 pingtung_ddc-b,synth_cells,42430
 pingtung_ddc-b,timed_endpoints,35422
 pingtung_ddc-b,wire_length_um,312917
+pingtung_ddc-b-eco-single,bench_adc_samples_per_cycle,4
+pingtung_ddc-b-eco-single,bench_trigger_latency_cycles,7
+pingtung_ddc-b-eco-single,cell_area_um2,7306.1
+pingtung_ddc-b-eco-single,core_area_um2,20701.3
+pingtung_ddc-b-eco-single,die_area_um2,22418.2
+pingtung_ddc-b-eco-single,excepted_endpoints,1876
+pingtung_ddc-b-eco-single,exceptions,16
+pingtung_ddc-b-eco-single,hold_slack_ns,0.006406
+pingtung_ddc-b-eco-single,max_delays_ns,0.889
+pingtung_ddc-b-eco-single,period_ns,0.889
+pingtung_ddc-b-eco-single,power_mw,86.6466
+pingtung_ddc-b-eco-single,setup_slack_ns,0.030774
+pingtung_ddc-b-eco-single,synth_cells,42508
+pingtung_ddc-b-eco-single,timed_endpoints,35426
+pingtung_ddc-b-eco-single,wire_length_um,313123
 pingtung_ddc-b-eco-trial,bench_adc_samples_per_cycle,4
 pingtung_ddc-b-eco-trial,bench_trigger_latency_cycles,7
 pingtung_ddc-b-eco-trial,cell_area_um2,7306.1

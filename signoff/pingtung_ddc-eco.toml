@@ -8,8 +8,9 @@ include = [
   "eco/$eco/signoff.toml",
 ]
 name = "pingtung_ddc-$variant-eco-$eco"
-# The ECO's sources are a copy with its patches applied, built by make eco-metal
-design = "$folder/source/designs/$variant.json"
+# The ECO's sources are a copy with its patches applied, built by make eco-metal. With -D source=. the
+# released sources and their locked testbench stand instead, for a run of the released bench on the ECO.
+design = "$source/designs/$variant.json"
 
 # Only variant b holds spares. An ECO is chosen with -D eco=NAME and built by make eco-metal into its folder.
 [vars]
@@ -17,6 +18,7 @@ variant = "b"
 eco = "trial"
 backend = "build/$variant/backend"
 folder = "build/$variant/eco_$eco"
+source = "$folder/source"
 
 # The netlist to prove against is the synthesis of the ECO's sources, the released one where it patches none
 [files]
