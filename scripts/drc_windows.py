@@ -69,7 +69,9 @@ class Grid:
 # The clip holds every shape within a short reach of its window, and the whole of each cell that it touches,
 # so its own window holds more routing shapes than any neighbour, by a factor of two or more where the window
 # is not mostly macro. The cells' own layers, M1 and V1 are left out of the count, because a row of cells along
-# an edge comes whole and splits them evenly. A clip whose count is close to a neighbour's is not decided.
+# an edge comes whole and splits them evenly. Where the two largest counts are close, the window that holds
+# the centre of the box around the clipped layers decides between them, and a clip whose centre lies in
+# neither is not decided.
 def clip_window(path, grid):
     layout = kdb.Layout()
     layout.read(path)
@@ -87,11 +89,16 @@ def clip_window(path, grid):
     ranked = sorted(counts.items(), key=lambda item: -item[1])
     if not ranked:
         raise ValueError(f"{path}: no routing shapes")
+    name = ranked[0][0]
     if len(ranked) > 1 and ranked[1][1] > SAME_COUNT * ranked[0][1]:
-        raise ValueError(f"{path}: cut from {ranked[0][0]} ({ranked[0][1]} routing shapes) or {ranked[1][0]} "
-                         f"({ranked[1][1]}), not decided")
-    grid.box(ranked[0][0])
-    return ranked[0][0]
+        x1, y1, x2, y2 = window_box(path)
+        centre = grid.at((x1 + x2) / 2, (y1 + y2) / 2)
+        if centre not in (ranked[0][0], ranked[1][0]):
+            raise ValueError(f"{path}: cut from {ranked[0][0]} ({ranked[0][1]} routing shapes) or {ranked[1][0]} "
+                             f"({ranked[1][1]}), and its clipped layers centre on {centre}, not decided")
+        name = centre
+    grid.box(name)
+    return name
 
 
 # The grid windows of a run's clips, kept beside them, since a new run empties the folder

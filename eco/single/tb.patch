@@ -66,7 +66,7 @@
      wait_state(1'b1, 1'b0);
      model.cfg = regs.cfg;
      model.start();
-@@ -2427,6 +2441,284 @@
+@@ -2427,6 +2441,296 @@
      disable_path();
    endtask
  
@@ -124,7 +124,7 @@
 +    trig_latency_seen = -1;
 +  endfunction
 +
-+  // A single-shot run pulses once, at its first firing; otherwise every firing pulses
++  // Check for one pulse, at the first firing, with SINGLE set, and for a pulse at every firing without it
 +  function void check_pulses(bit single, string what);
 +    longint pulses;
 +    longint fires;
@@ -235,7 +235,19 @@
 +    register_check(ADDR_CTRL);
 +    register_write(ADDR_CTRL, 32'hFFFF_FFFE);
 +    register_check(ADDR_CTRL);
++
++    // Check that writes to other addresses leave SINGLE, whatever their bit 1
++    register_write(ADDR_RECORD_INDEX, 32'd0);
++    register_write(ADDR_COEF_INDEX, 32'd0);
++    register_write(ADDR_STATUS, 32'd0);
++    register_write(12'h00C, 32'd0);
++    register_check(ADDR_CTRL);
 +    register_write(ADDR_CTRL, 32'd0);
++    register_check(ADDR_CTRL);
++    register_write(ADDR_RECORD_INDEX, 32'd2);
++    register_write(ADDR_COEF_INDEX, 32'd2);
++    register_write(ADDR_STATUS, 32'hFFFF_FFFF);
++    register_write(12'h00C, 32'hFFFF_FFFF);
 +    register_check(ADDR_CTRL);
 +    enable_path(1'b1);
 +    register_check(ADDR_CTRL);
@@ -351,7 +363,7 @@
    function new(virtual pingtung_ddc_pins bench_pins);
      pins = bench_pins;
    endfunction
-@@ -2493,6 +2785,11 @@
+@@ -2493,6 +2797,11 @@
      last_fire_zoom_edge = -1;
      trig_latency_seen = -1;
      trig_seen = 0;
@@ -363,7 +375,7 @@
      delivered = 0;
      first_taken = -1;
      last_taken = -1;
-@@ -2535,6 +2832,9 @@
+@@ -2535,6 +2844,9 @@
        "trigger_entry": test_trigger_entry();
        "reset_read": test_reset_read();
        "stream_disable": test_stream_disable();
