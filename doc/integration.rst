@@ -359,7 +359,9 @@ model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
 with flat timing of the same layout (run handoff-r13: within 2.11 ps in
-variant a and 1.70 ps in variant b). The SDC files source the sign-off
+variant a and 1.70 ps in variant b). Variant b's views of release 1.4 come
+from the ECO's layout, and its models lie within 1.70 ps of flat timing
+there too (run release-b4). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
 

@@ -157,3 +157,131 @@ every check (it writes the record in place of comparing it):
 The worst setup path moved by 0.7 ps, at an endpoint that the patch does not
 touch (``out_ready`` to ``u_stream.skid_q[9]``), through the neighbours'
 coupling.
+
+Tests of the new function
+-------------------------
+
+The testbench patch adds three tests to variant b's bench list, and the
+model patch gives the model ``CTRL.SINGLE`` with its load rule, so every
+existing check (each ``trig_out`` pulse, each register read) covers the bit
+too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Test (plusargs)
+     - Checks
+   * - ``single_shot`` (``+test=saturation,single_shot +seed=2,23``)
+     - D = 2, ``MIN_DURATION`` 0, ``REARM_LEVEL`` above ``ARM_LEVEL``, so
+       firings come four cycles apart: with ``SINGLE`` set with ``ENABLE``
+       in one write, exactly one pulse, at the first firing, 7 cycles after
+       the zoom output (R48); with ``SINGLE`` at 0 a pulse at every firing;
+       ``STATUS``, ``TRIG_INDEX``, ``RECORD_COUNT`` and the record equal in
+       both runs
+   * - ``single_control`` (``+test=registers,single_control +seed=4,21``)
+     - a write of 3 over 1 while running leaves ``SINGLE`` and ``CTRL``
+       reads 1 (R47); 1 over 3 leaves it set; the stopping write keeps it;
+       set and clear while stopped; writes of bit 1 to other addresses leave
+       it
+   * - ``single_reset`` (``+test=core_reset,single_reset +seed=6,22``)
+     - ``rst_n`` alone in mid-run with ``SINGLE`` set gives one more pulse
+       (R50); a ``CTRL`` write in the first ``pclk`` cycle after that reset
+       leaves ``SINGLE`` (R47); ``presetn`` alone clears it, in mid-run and
+       while stopped
+
+Each was seen to fail on a bad copy of the patched RTL, with the bench
+alone (``-D folder=`` pointing the configuration at the bad copy): the gate
+on the trigger removed, the load condition dropped, the gate also holding
+the firing that sets the record's flag (the failure of R48), a write to any
+address loading the bit, its reset lost, its read forced to 0 and its read
+inverted. Every
+one failed 1 to 4 of the 16 runs with a ``BENCH FAIL`` that names the
+check.
+
+The default mutant draw of the patched sources holds no mutant in the new
+lines (29 of 30 and 20 of 20 caught), so further draws, ``--seed`` 1 to 55,
+were run on the patched copy with the mutant check alone, and every draw
+passed both bars. Together they hold 54 distinct mutants of the new logic
+and of the transport register it feeds. One survived at first:
+``write_word == word`` stuck at 1 in the load of ``ctrl_single`` (seed 33),
+because a write to any address while stopped could then load the bit. The
+test ``single_control`` gained writes of bit 1 to other addresses, and the
+seed's rerun catches it. Two survive:
+
+- ``ddc_regs.sv`` line 211, "bit 0 of a constant inverted" in the
+  ``WORD_CTRL`` read item, was proved to change no output in seeds 7 and 34
+  and survived seed 10, where its proof did not finish.
+- ``pingtung_ddc.sv`` line 259, the ``clk`` reset stuck at 1 for the
+  transport register alone (seed 14). It is released logic that the patch
+  does not change. While the reset is asserted, the trigger register is
+  cleared at the first edge and the port register is held at 0, so the
+  transport register is 0 again two edges into any reset. Only an ``rst_n``
+  pulse shorter than two ``clk`` edges would show it, and the interface's
+  shortest reset is four, so no test within the interface can catch it. It
+  stays a listed survivor, as the one in runs/mutants.rst does.
+
+The released bench, unchanged, was run on the ECO by the same configuration
+with ``-D source=.`` (``--only design,bench,gatesim``). On the patched
+synthesis and on the ECO's final netlist it passed 22 of 24 runs. The two
+that differ are the same run, ``test=registers,seed=4``, on each netlist:
+
+.. code-block:: text
+
+   BENCH FAIL [cycle 3489, 3101.4 ns] APB read 0x004: 0x00000002, expected 0x00000000, after: [1101.4 ns] registers: fields and reserved bits
+
+The released test writes all ones to ``CTRL`` while stopped and expects the
+reserved bit 1 to read 0, and with the ECO it reads ``SINGLE``. No other
+check differs.
+
+Checks of the ECO's layout
+--------------------------
+
+.. code-block:: text
+
+   scan_shift_sim: PASS, 1024 bits through 8 chains
+   check_spares: 649 of 649 spares intact, 11 taken by a change
+   check_spares: PASS, 649 spares intact in build/b/eco_single/eco.def
+   reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
+   utilization: PASS, 56.12% within 0% to 100%
+   vt_mix: PASS, SLVT 3.4%, RVT 92.0% of 46496 cells
+   leakage: PASS, 0.0333 mW
+
+The shadow flop now hangs on a leaf of the gated shadow clock, and the clock
+report is unchanged: ``clk`` skew 30.5 ps and insertion 247.8 ps at SS,
+port-register offsets within 13.3 ps.
+
+DRC of the crossed windows
+--------------------------
+
+``scripts/eco_windows.py`` finds 26 nets whose wiring differs from the
+base's, 17 rerouted and 9 new, crossing 18 of the 238 windows:
+
+.. code-block:: text
+
+   eco_windows: 18 windows of 238 crossed: c0r0 c1r0 c2r0 c2r1 c3r0 c3r1 c3r2 c3r3 c3r4 c4r0 c4r1 c4r4 c5r0 c5r1 c5r4 c5r5 c6r5 c7r5
+
+The trial's 7 windows were all drawn by seed 7. These 18 take far longer,
+since the deck draws a fifth of the windows at each seed. ``make eco-drc``
+on the ECO's layout ran seeds 1 to 16, each PASS with no marker judged, and
+15 windows were drawn by seed 13. Three, c0r0 (the write data and reset
+nets at the south-west corner) and c3r3 and c3r4 (the long net from cluster
+1 north to the transport gate), were still undrawn after seed 16, when this
+record was written. At seed 12 the window count stopped on a clip whose
+routing shapes split 672 to 560 between c25r2 and c26r2; the clip's centre
+now decides between the two, and the check still fails on a clip centred in
+neither (seen with a moved centre). The run went on from seed 12, keeping
+the seeds that had passed on the same GDS.
+
+What was run and what was not
+-----------------------------
+
+Run: the ECO stage, the ECO's whole sign-off (twice, the second with the
+final testbench and ``--record``), the crossings check alone after its
+entry was renamed, the released bench and gate-level runs on the ECO with
+``-D source=.``, the scan shift simulation, the reset check, the spare
+check, utilization, Vt mix, leakage, the clock report and ``eco-drc`` to seed
+16 on its layout, the bench on seven bad copies of the patched RTL, and the
+mutant check at seeds 1 to 55 on the patched sources. Not run: a timing
+check of the taken spares in shift mode apart from the sign-off's, and the
+trial ECO under the changed configuration (its design and synthesis now
+come from the ECO's copy).

@@ -1,0 +1,75 @@
+Release 1.4 sign-off of derivative B
+====================================
+
+Run release-b4 is ``make signoff VARIANT=b`` on a clean clone of commit
+cee02ab, beside the specification's folder, with an empty build folder and
+an empty HOME, at the default 8 threads, side by side with run release-a5.
+It rebuilt every stage of the base from synthesis to GDS (411 s) and signed
+it off (1,389 s), ran the project's checks on the base, then checked the
+base's hash, built the ECO ``single`` with its synthesis (86 s), wrote the
+hand-off views from the ECO's layout (40 s), signed the ECO off under its
+own configuration (916 s) and ran the checks on its layout, ``eco-drc``
+last. Its lines are in ``runs/release-b4.txt``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   eco-base  PASS  eco: PASS, build/b/backend/vt.def is the base of eco/single (sha256 190c8cc88bad1ef0...)
+   SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen  4 of 4 items passed
+   PASS  goals   5 of 5 items passed
+   PASS  record  17 of 17 items passed
+   eco-drc   RUNNING  seeds 1 to 13 each PASS, 0 markers judged; 3 of 18 windows undrawn (c0r0 c3r3 c3r4)
+
+The base is release 1.3's final layout, byte for byte, and its sign-off
+repeats run release-b3's figures. The ECO's DEF is byte for byte the one of
+run eco-single (sha256 ``e4c696bd...``), so its record check passed against
+the figures that run wrote.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (release 1.3)
+     - Release 1.4, with the ECO
+   * - Setup at SS, func and shift
+     - +30.1 ps, +362.8 ps
+     - +30.8 ps, +362.8 ps
+   * - Hold at FF, func and shift
+     - +6.4 ps, +6.4 ps
+     - +6.4 ps, +6.4 ps
+   * - Power on the workload, IR drop
+     - 86.6 mW; VDD 1.91%, VSS 1.96%
+     - 86.6 mW; VDD 1.91%, VSS 1.96%
+   * - Cells, utilization, Vt mix, leakage at TT
+     - 46,496; 56.12% final; SLVT 3.4%, RVT 92.0%; 0.0333 mW
+     - the same: no cell added, moved, resized or swapped
+   * - Spares
+     - 649 intact
+     - 638 intact, 11 taken (``eco-check-spares`` given the ECO's list)
+   * - Scan shift, reset check
+     - 1,024 bits through 8 chains; outputs known after both resets
+     - the same, on the ECO's netlist and the patched RTL
+   * - Hand-off views
+     - 
+     - nine, from the ECO's layout; models within 1.70 ps of flat timing
+   * - DRC
+     - seeds 1 to 3 each PASS (run drc-r13)
+     - every seed PASS with 0 markers judged, but 3 of the 18 windows that
+       the ECO's wiring crosses were still undrawn after 13 seeds
+
+Variant b and its ECO have no pending row. The lock check passed on both
+configurations with the locked RTL (39 files).
+
+The last step, ``eco-drc``, runs the sign-off's drc check at seeds 1, 2, 3
+and on until every window that the ECO's rerouted nets cross has been drawn.
+The deck draws 48 of the 238 windows at each seed, the same ones for a seed
+on every layout of this die (seeds 1 and 2 drew the same windows on the base
+GDS of run drc-r13 as on the ECO's). Each seed took 4 to 10 minutes beside
+the other runs. When this record was written the run was at seed 14, with
+c0r0, c3r3 and c3r4 still undrawn, and every seed so far had passed with no
+marker judged. The make summary, and so the run's final line, had not been
+written. Run eco-single draws the same windows on a GDS streamed from the
+same DEF (the two files differ only in the dates of their library and
+structure records) and had reached seed 16 with the same three windows
+undrawn.
