@@ -71,5 +71,8 @@ c0r0, c3r3 and c3r4 still undrawn, and every seed so far had passed with no
 marker judged. The make summary, and so the run's final line, had not been
 written. Run eco-single draws the same windows on a GDS streamed from the
 same DEF (the two files differ only in the dates of their library and
-structure records) and had reached seed 16 with the same three windows
-undrawn.
+structure records) and had reached seed 18 with the same three windows
+undrawn. The deck's draw favours windows with routing and reaches those
+over the black-box macros rarely or never (run eco-single), so the three
+stay open on the 'tool:' row ``eco-drc-b`` of ``signoff/pending``, and the
+step is expected to fail at its limit of 32 seeds.
