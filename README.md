@@ -29,18 +29,15 @@ the base, checks that its final DEF is release 1.3's byte for byte, signs it
 off, then builds the ECO from 11 spares of the control column, signs it off
 under its own configuration and writes the hand-off views from its layout.
 Both sign-off runs give SIGNOFF PASS, and every project step but the last
-passed. No cell was added, moved or resized,
-so the base layers, pins and outline are release 1.3's. Derivative B meets
-the specification's outline, with 638 spare cells left. Its
-coefficient memory is two `fakeram_256x64`, which stand upright side by side
+passed. No cell was added, moved or resized, so the base layers, pins and
+outline are release 1.3's. Derivative B meets the specification's outline,
+with 638 spare cells left. Its coefficient memory is two `fakeram_256x64`, which stand upright side by side
 in the zoom column, so the block has nine macros. This differs from the
 requirements' memory list, which names one `fakeram_256x128` and seven
 macros. The die is 334.8 x 66.96 um (22,418 um2) at 53.4% starting
 utilization.
 
 ![Variant b: final layout of run release-b3, the base of release 1.4, drawn by make doc-pictures](doc/layout_b.png)
-
-![Variant b: the region of the ECO single, with its 11 spares ringed and its 26 rerouted nets drawn, by make VARIANT=b doc-eco-picture](doc/eco_single.png)
 
 **Variant a, release 1.0's design: SIGNOFF OPEN (run release-a5, commit
 cee02ab).** Variant a meets the requirements' memory list in its
@@ -289,6 +286,8 @@ SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebu
   eco-drc                  RUNNING  seeds 1 to 13 each PASS with 0 markers judged; 15 of 18 windows drawn, c0r0 c3r3 c3r4 not yet (open, eco-drc-b)
 ```
 
+The ECO's region, with its 11 spares ringed and its 26 rerouted nets drawn
+(`make VARIANT=b doc-eco-picture`), is in [doc/eco_single.png](doc/eco_single.png).
 The base's final DEF is release 1.3's, byte for byte (sha256 `190c8cc8...`),
 and the ECO's DEF is the one on which the ECO's record was written (run
 eco-single, sha256 `e4c696bd...`). Both record checks passed against
