@@ -19,7 +19,9 @@ last. Its lines are in ``runs/release-b4.txt``.
    PASS  frozen  4 of 4 items passed
    PASS  goals   5 of 5 items passed
    PASS  record  17 of 17 items passed
-   eco-drc   RUNNING  seeds 1 to 13 each PASS, 0 markers judged; 3 of 18 windows undrawn (c0r0 c3r3 c3r4)
+   eco-drc   FAIL     seeds 1 to 20 each PASS, 0 markers judged; 3 of 18 windows undrawn (c0r0 c3r3 c3r4);
+                      seed 21 stopped when the machine's disk was full
+   signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
 
 The base is release 1.3's final layout, byte for byte, and its sign-off
 repeats run release-b3's figures. The ECO's DEF is byte for byte the one of
@@ -55,24 +57,38 @@ the figures that run wrote.
      - nine, from the ECO's layout; models within 1.70 ps of flat timing
    * - DRC
      - seeds 1 to 3 each PASS (run drc-r13)
-     - every seed PASS with 0 markers judged, but 3 of the 18 windows that
-       the ECO's wiring crosses were still undrawn after 13 seeds
-
-Variant b and its ECO have no pending row. The lock check passed on both
-configurations with the locked RTL (39 files).
+     - seeds 1 to 20 each PASS with 0 markers judged; 3 of the 18 windows
+       that the ECO's wiring crosses still undrawn
 
 The last step, ``eco-drc``, runs the sign-off's drc check at seeds 1, 2, 3
 and on until every window that the ECO's rerouted nets cross has been drawn.
 The deck draws 48 of the 238 windows at each seed, the same ones for a seed
 on every layout of this die (seeds 1 and 2 drew the same windows on the base
 GDS of run drc-r13 as on the ECO's). Each seed took 4 to 10 minutes beside
-the other runs. When this record was written the run was at seed 14, with
-c0r0, c3r3 and c3r4 still undrawn, and every seed so far had passed with no
-marker judged. The make summary, and so the run's final line, had not been
-written. Run eco-single draws the same windows on a GDS streamed from the
-same DEF (the two files differ only in the dates of their library and
-structure records) and had reached seed 18 with the same three windows
-undrawn. The deck's draw favours windows with routing and reaches those
+the other runs. Seeds 1 to 20 passed with no marker judged and drew 15 of
+the 18 windows by seed 13. At seed 21 the machine's disk was full, and the
+sign-off command could not write a clip (errno 28), so the step failed and
+the run ended with one step not passed, 10,613 s after it started:
+
+.. code-block:: text
+
+   eco_drc:   SIGNOFF FAIL pingtung_ddc-b-eco-single (not signed off): 0 passed; failed: drc
+   error run: signoff itself failed (RuntimeError("Write error on file: ...drc_seed21/drc//window23.gds (errno=28) ..."))
+   signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
+
+The full disk came from earlier runs' folders on the same machine. They were
+removed, and ``make eco-drc`` was started again in the same checkout, where
+it keeps the seeds that passed on the same GDS and goes on from seed 21; its
+outcome is in ``runs/release-b4-drc.txt`` if it ended before this session
+did. Run eco-single draws the same windows on a GDS streamed from the same
+DEF (the two files differ only in the dates of their library and structure
+records), and there seeds 1 to 22 passed with the same three windows
+undrawn, c0r0, c3r3 and c3r4; together the 22 seeds drew 200 of the 238
+windows. The deck's draw favours windows with routing and reaches those
 over the black-box macros rarely or never (run eco-single), so the three
 stay open on the 'tool:' row ``eco-drc-b`` of ``signoff/pending``, and the
 step is expected to fail at its limit of 32 seeds.
+
+Variant b and its ECO have no pending row in the sign-off command's keys.
+The lock check passed on both configurations with the locked RTL (39
+files).

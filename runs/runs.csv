@@ -47,4 +47,4 @@ drc-r13,cd1f734,sign-off drc at seeds 1 to 3,,,,,0,,,"a: 0 markers at each seed,
 eco-trial,cd1f734,metal-only ECO (whole sign-off),30.1,0,6.4,,0,7306.1,56.1,"release 1.3 layout of b; 5 spares clone 3 gates and 2 registers: SIGNOFF PASS, cells_added 0, nets_rerouted 22, frozen and equiv pass; 7 windows crossed; scan shift passes"
 eco-single,fce3785,metal-only ECO (whole sign-off),30.8,0,6.4,,0,7306.1,56.1,"release 1.3 layout of b; 11 control-column spares give CTRL.SINGLE: SIGNOFF PASS, cells_added 0, nets_rerouted 26, equiv and rtl prove all 8,330 registers; 18 windows crossed"
 release-a5,cee02ab,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.4, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to release 1.2"
-release-b4,cee02ab,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.4, variant b, clean clone: base SIGNOFF PASS 29 (DEF = release 1.3), ECO single SIGNOFF PASS 30, every project step passed; eco-drc still drawing 3 of 18 windows after 13 seeds"
+release-b4,cee02ab,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.4, variant b, clean clone: base SIGNOFF PASS 29 (DEF = release 1.3), ECO single SIGNOFF PASS 30; every project step passed but eco-drc: seeds 1 to 20 clean, 3 of 18 windows undrawn, seed 21 stopped on a full disk"

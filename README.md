@@ -185,7 +185,8 @@ sign-off, which `make signoff` does.
 
 Variant b's release 1.4 has SIGNOFF PASS for both its base and its ECO in
 run release-b4, and every step of its `make signoff` passed except the
-last, `eco-drc`, which had not drawn three of the ECO's 18 windows (below).
+last, `eco-drc`, which had not drawn three of the ECO's 18 windows by seed
+20 and then stopped on a full disk (below).
 That step stays open on the 'tool:' row `eco-drc-b`, and the router's
 checker, which finds no marker on the ECO's layout, stands in for those
 windows. Release 1.3 of variant b, its base, is signed off (runs release-b3
@@ -236,7 +237,9 @@ Open:
   them over the black-box macros (run eco-single). The project cannot point
   the check at a window, so these three stay open on the 'tool:' row
   `eco-drc-b`, with the router's checker standing in. Run release-b4's
-  `eco-drc` was still running when this README was written.
+  `eco-drc` drew the same 15 by seed 13, passed every seed to 20, and
+  stopped at seed 21 when the machine's disk was full, so that run ends
+  with one step not passed (`runs/release-b4.rst`).
   `eco-drc` places the deck's windows on a grid inferred from its clips,
   since the deck does not name them.
 - The ECO's patch is mapped by hand from the release netlist, and the
@@ -283,7 +286,8 @@ SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebu
   eco-scan-shift-sim       PASS     scan_shift_sim: PASS, 1024 bits through 8 chains
   eco-check-spares         PASS     check_spares: PASS, 649 spares intact in build/b/eco_single/eco.def
   eco-reset-x              PASS     reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
-  eco-drc                  RUNNING  seeds 1 to 13 each PASS with 0 markers judged; 15 of 18 windows drawn, c0r0 c3r3 c3r4 not yet (open, eco-drc-b)
+  eco-drc                  FAIL     seeds 1 to 20 each PASS with 0 markers judged, 15 of 18 windows drawn; seed 21: disk full (errno 28)
+signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
 ```
 
 The ECO's region, with its 11 spares ringed and its 26 rerouted nets drawn
