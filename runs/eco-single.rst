@@ -261,9 +261,9 @@ base's, 17 rerouted and 9 new, crossing 18 of the 238 windows:
    eco_windows: 18 windows of 238 crossed: c0r0 c1r0 c2r0 c2r1 c3r0 c3r1 c3r2 c3r3 c3r4 c4r0 c4r1 c4r4 c5r0 c5r1 c5r4 c5r5 c6r5 c7r5
 
 The trial's 7 windows were all drawn by seed 7. These 18 take far longer.
-``make eco-drc`` on the ECO's layout ran seeds 1 to 18, each PASS with no
+``make eco-drc`` on the ECO's layout ran seeds 1 to 22, each PASS with no
 marker judged, and 15 of the windows were drawn by seed 13. Three were still
-undrawn after seed 18: c0r0, the die's south-west corner, where the write
+undrawn after seed 22: c0r0, the die's south-west corner, where the write
 data and reset nets run, and c3r3 and c3r4, over the record macro
 ``u_record.u_memory.u_low``, which the long net from cluster 1 north to the
 transport gate crosses.
@@ -272,8 +272,9 @@ The deck's draw is not uniform. Over seeds 1 to 18, 195 of the 238 windows
 were drawn at least once, where an even draw of 48 would leave about 4
 undrawn. Of the 157 windows with no macro under them, 155 were drawn; of the
 26 that macros cover by three quarters or more, 7 were. The windows over the
-black-box macros, and the corner c0r0, are drawn rarely or never, and the
-project cannot point the check at a window. Their DRC therefore stays open
+black-box macros, and the corner c0r0, are drawn rarely or never (by seed
+22, 200 windows had been drawn), and the project cannot point the check at
+a window. Seed 23 stopped when the machine's disk was full. Their DRC therefore stays open
 on a 'tool:' row of ``signoff/pending`` (``eco-drc-b``), and the router's
 checker, which the ECO stage runs on the whole layout and which finds no
 marker, stands in for them. ``eco-drc`` goes on to its limit of 32 seeds
@@ -293,7 +294,7 @@ final testbench and ``--record``), the crossings check alone after its
 entry was renamed, the released bench and gate-level runs on the ECO with
 ``-D source=.``, the scan shift simulation, the reset check, the spare
 check, utilization, Vt mix, leakage, the clock report and ``eco-drc`` to seed
-18 on its layout, the bench on seven bad copies of the patched RTL, and the
+22 on its layout, the bench on seven bad copies of the patched RTL, and the
 mutant check at seeds 1 to 55 on the patched sources. Not run: a timing
 check of the taken spares in shift mode apart from the sign-off's, and the
 trial ECO under the changed configuration (its design and synthesis now
