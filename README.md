@@ -239,7 +239,10 @@ Open:
   `eco-drc-b`, with the router's checker standing in. Run release-b4's
   `eco-drc` drew the same 15 by seed 13, passed every seed to 20, and
   stopped at seed 21 when the machine's disk was full, so that run ends
-  with one step not passed (`runs/release-b4.rst`).
+  with one step not passed (`runs/release-b4.rst`). Started again in the
+  same checkout, it drew c0r0 by seed 26 and passed every seed to 30, with
+  c3r3 and c3r4, over the record macro, still undrawn
+  (`runs/release-b4-drc.txt`).
   `eco-drc` places the deck's windows on a grid inferred from its clips,
   since the deck does not name them.
 - The ECO's patch is mapped by hand from the release netlist, and the
