@@ -79,8 +79,8 @@ the run ended with one step not passed, 10,613 s after it started:
 The full disk came from earlier runs' folders on the same machine. They were
 removed, and ``make eco-drc`` was started again in the same checkout, where
 it keeps the seeds that passed on the same GDS and goes on from seed 21.
-It drew c0r0 at seed 26 and passed every seed to 30 with no marker judged,
-leaving c3r3 and c3r4 over the record macro undrawn
+It drew c0r0 at seed 26, passed every seed to 32 with no marker judged,
+and failed at that limit with c3r3 and c3r4 over the record macro undrawn
 (``runs/release-b4-drc.txt``). Run eco-single draws the same windows on a GDS streamed from the same
 DEF (the two files differ only in the dates of their library and structure
 records), and there seeds 1 to 22 passed with the same three windows

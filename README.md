@@ -240,9 +240,9 @@ Open:
   `eco-drc` drew the same 15 by seed 13, passed every seed to 20, and
   stopped at seed 21 when the machine's disk was full, so that run ends
   with one step not passed (`runs/release-b4.rst`). Started again in the
-  same checkout, it drew c0r0 by seed 26 and passed every seed to 30, with
-  c3r3 and c3r4, over the record macro, still undrawn
-  (`runs/release-b4-drc.txt`).
+  same checkout, it drew c0r0 at seed 26 and passed every seed to 32, its
+  limit, and failed with c3r3 and c3r4, over the record macro, still
+  undrawn (`runs/release-b4-drc.txt`).
   `eco-drc` places the deck's windows on a grid inferred from its clips,
   since the deck does not name them.
 - The ECO's patch is mapped by hand from the release netlist, and the
