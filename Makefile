@@ -11,17 +11,26 @@ SHELL := /bin/bash
 TOP := pingtung_ddc
 # Variant a is release 1.0, with one 256x128 coefficient macro; variant b holds the coefficients in two 256x64
 # macros. Each has its design file, whose define picks the memory, and its own build folder.
+# Derivative C (variant c) is variant b's release 1.4 at 800 ps. It builds from a copy of the sources with the
+# single-shot patches applied, and has its own constraints, settings and sign-off configuration.
 VARIANT ?= a
-DESIGN ?= designs/$(VARIANT).json
 VARIANT_BUILD := build/$(VARIANT)
+SOURCE_PATCHES_c = $(sort $(wildcard eco/single/*.patch))
+SOURCE_PATCHES := $(SOURCE_PATCHES_$(VARIANT))
+SOURCE_DIR := $(if $(SOURCE_PATCHES),$(VARIANT_BUILD)/source,.)
+SOURCE_COPIED := rtl tb tests designs constraints
+DESIGN ?= $(if $(SOURCE_PATCHES),$(SOURCE_DIR)/)designs/$(VARIANT).json
 BUILD := $(VARIANT_BUILD)/flow
 LOGS := $(BUILD)/logs
 STAMPS := $(BUILD)/stamps
-SDC_FUNC := constraints/pingtung_ddc.func.sdc
-SDC_SHIFT := constraints/pingtung_ddc.shift.sdc
-SIGNOFF := signoff/pingtung_ddc.toml
-SIGNOFF_VARIANT := -D variant=$(VARIANT)
-FLOW_COMMON := flow/common.tcl flow/settings.tcl tools/tools.mk
+CONSTRAINTS_c := pingtung_ddc-c
+CONSTRAINTS := $(or $(CONSTRAINTS_$(VARIANT)),pingtung_ddc)
+SDC_FUNC := constraints/$(CONSTRAINTS).func.sdc
+SDC_SHIFT := constraints/$(CONSTRAINTS).shift.sdc
+SIGNOFF := $(if $(filter c,$(VARIANT)),signoff/pingtung_ddc-c.toml,signoff/pingtung_ddc.toml)
+SIGNOFF_VARIANT := $(if $(filter c,$(VARIANT)),,-D variant=$(VARIANT))
+FLOW_SETTINGS := flow/settings.tcl $(wildcard flow/settings_$(VARIANT).tcl)
+FLOW_COMMON := flow/common.tcl $(FLOW_SETTINGS) tools/tools.mk
 STAGE_LIMIT := timeout 3600
 
 export FLOW_BUILD := $(BUILD)
@@ -29,9 +38,14 @@ export FLOW_TOP := $(TOP)
 export FLOW_SDC := $(SDC_FUNC)
 export FLOW_VARIANT := $(VARIANT)
 
-RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN) 2>/dev/null)
+# A copy's file list is read from the committed design file, since the copy is made later
+RTL := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(if $(SOURCE_PATCHES),designs/$(VARIANT).json,$(DESIGN)) 2>/dev/null)
+ifneq ($(SOURCE_PATCHES),)
+RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
+endif
 
-.PHONY: synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
+.PHONY: sources synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -54,7 +68,23 @@ define run_logged
 	@$(STAGE_LIMIT) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -30 $(LOGS)/$(1).log; echo "== $(1) failed"; exit 1; }
 endef
 
-$(STAMPS)/synth: FORCE
+# Copy the sources and apply the variant's patches, where it has any
+# $(1): folder of the copy, $(2): patches, $(3): design file, relative to the project, to point into the copy
+define copy_sources
+	@rm -rf $(1)
+	@mkdir -p $(1) && cp -r $(SOURCE_COPIED) $(1)/
+	@for patch in $(2); do \
+	  echo "sources: applying $$patch to the copy in $(1)"; \
+	  patch -p1 --batch --forward --quiet -d $(1) < $$patch || { echo "sources: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@$(PYTHON_EXE) scripts/relocate_design.py $(1)/$(3) --prefix $(1) --folders $(subst $(space),$(comma),$(SOURCE_COPIED)) \
+	  --out $(1)/$(3)
+endef
+
+sources:
+	$(if $(SOURCE_PATCHES),$(call copy_sources,$(SOURCE_DIR),$(SOURCE_PATCHES),designs/$(VARIANT).json),@true)
+
+$(STAMPS)/synth: sources FORCE
 	$(call stamp,synth,$(DESIGN) $(RTL) tools/synth.tcl tools/tools.mk $(SDC_FUNC))
 
 $(BUILD)/synth.v: $(STAMPS)/synth

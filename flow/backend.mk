@@ -3,7 +3,7 @@
 BACKEND_DIR ?= $(VARIANT_BUILD)/backend
 PLACED_DB ?= $(FLOW_BUILD)/place_detail.odb
 SCAN_CHAINS ?= $(BACKEND_DIR)/scan_chains.txt
-BACKEND_COMMON ?= flow/common.tcl flow/settings.tcl tools/tools.mk $(FLOW_SDC)
+BACKEND_COMMON ?= flow/common.tcl $(FLOW_SETTINGS) tools/tools.mk $(FLOW_SDC)
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
 
@@ -188,7 +188,6 @@ ECO_DIR = $(VARIANT_BUILD)/eco_$(ECO)
 ECO_BASE = $(BACKEND_DIR)/vt
 ECO_SPARES = $(FLOW_BUILD)/spares.tsv
 ECO_PATCHES = $(sort $(wildcard $(ECO_SOURCE)/*.patch))
-ECO_COPIED = rtl tb tests designs constraints
 ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
 SIGNOFF_THREADS ?= 8
@@ -201,15 +200,8 @@ space := $(empty) $(empty)
 eco-sources:
 	@test -n "$(ECO)" || { echo "eco: name the ECO, as ECO=trial"; exit 1; }
 	@test -s $(ECO_SOURCE)/metal.txt || { echo "eco: FAIL, no $(ECO_SOURCE)/metal.txt"; exit 1; }
-	@rm -rf $(ECO_DIR)/source
-	@mkdir -p $(ECO_DIR)/source && cp -r $(ECO_COPIED) $(ECO_DIR)/source/
 	@if [ -z "$(ECO_PATCHES)" ]; then echo "eco: no source patches in $(ECO_SOURCE), the copy holds the released sources"; fi
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco: applying $$patch to the copy in $(ECO_DIR)/source"; \
-	  patch -p1 --batch --forward -d $(ECO_DIR)/source < $$patch || { echo "eco: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON_EXE) scripts/relocate_design.py $(ECO_DESIGN) --prefix $(ECO_DIR)/source --folders $(subst $(space),$(comma),$(ECO_COPIED)) \
-	  --out $(ECO_DESIGN)
+	$(call copy_sources,$(ECO_DIR)/source,$(ECO_PATCHES),$(DESIGN))
 
 # Synthesis of the ECO's sources at release settings, which the ECO's equivalence check compares with
 # Without source patches the sources are the released ones, and so is their synthesis.

@@ -60,6 +60,7 @@ set tap_area [expr {[to_um [$tap getWidth]] * [to_um [$tap getHeight]]}]
 puts [format "flow: %d cells of %.1f um2 with scan, macros %.1f um2" $cell_count $cell_area $macro_area]
 
 # Size the core from the utilization target, counting the taps of a first estimate, then make the die 5:1.
+# A variant that must fit another's die gives its core's rows instead.
 # An upright coefficient macro sets a floor on the core height. On its side it sets none, and its pins are then
 # reached by the access script that the flow runs after the floorplan.
 set master [[ord::get_db] findMaster [lindex $coefficient_macro 0]]
@@ -74,6 +75,7 @@ for {set round 0} {$round < 3} {incr round} {
   set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $die_aspect * $core_target)) / (2.0 * $die_aspect)}]
   set core_height [expr {round($core_height / (2 * $row_height)) * 2 * $row_height}]
   set core_height [expr {max($core_height, $core_height_min)}]
+  if {[info exists core_rows]} { set core_height [expr {$core_rows * $row_height}] }
   set die_height [expr {$core_height + 2 * $core_margin}]
   set die_width [expr {$die_aspect * $die_height}]
   set core_width [expr {floor(($die_width - 2 * $core_margin) / $site_width) * $site_width}]

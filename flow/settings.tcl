@@ -38,10 +38,10 @@ set column_channel 2.16
 # MAC lanes: a band this far above the banks, west of each bank
 set lane_band 10.0
 
-# Variant: a holds the coefficient word in one 256x128 macro, b in two 256x64 macros
+# Variant: a holds the coefficient word in one 256x128 macro, b in two 256x64 macros; c is b at 800 ps
 set variant a
 if {[info exists ::env(FLOW_VARIANT)]} { set variant $::env(FLOW_VARIANT) }
-if {$variant ni {a b}} { error "unknown variant '$variant': a or b" }
+if {$variant ni {a b c}} { error "unknown variant '$variant': a, b or c" }
 
 # Macros, found by master and instance name
 set delay_bank_macro {fakeregfile_128x64 *}
@@ -94,7 +94,7 @@ set pin_groups [list \
   [list east 0.10 0.90 M4 [concat scan_en [bits scan_in 0 7] [bits scan_out 0 7]]]]
 
 # Clock tree: the buffer at each macro clock pin stands in for this many levels of the tree above the leaf
-set macro_clock_levels [expr {$variant eq "b" ? 3 : 2}]
+set macro_clock_levels [expr {$variant eq "a" ? 2 : 3}]
 if {[info exists ::env(FLOW_MACRO_CLOCK_LEVELS)]} { set macro_clock_levels $::env(FLOW_MACRO_CLOCK_LEVELS) }
 
 # Routing
@@ -116,8 +116,8 @@ set synchronizer_first_stage {*sync.stage1*}
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
 
-# Spare cells: on in variant b, which takes late changes in metal alone. Variant a keeps release 1.0's netlist.
-set spare_cells [expr {$variant eq "b"}]
+# Spare cells: on in variants b and c, which take late changes in metal alone. Variant a keeps release 1.0's netlist.
+set spare_cells [expr {$variant ne "a"}]
 set spare_pitch 21.0
 set spare_reach 15.0
 set spare_flavor R
@@ -129,3 +129,6 @@ set spare_gates {
 }
 set spare_flop SDFHx1
 set spare_tie TIELOx1
+
+# Derivative C's own settings, which no other variant reads
+if {$variant eq "c"} { source [file join [file dirname [info script]] settings_c.tcl] }

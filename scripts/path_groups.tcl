@@ -134,7 +134,8 @@ proc unit_of {name} {
 # Name the group of a path by its start and end, first match wins
 # Chain paths into SI pins are timed in functional mode too, so they get a group of their own instead of
 # counting toward the unit that they pass through.
-proc group_of {from to pin from_clock to_clock} {
+proc group_of {from to pin from_clock to_clock start} {
+  if {$start eq "out_ready"} { return out_ready }
   if {$from eq "input" || $to eq "output"} { return ports }
   if {$from eq "macro" || $to eq "macro"} { return macros }
   if {$from_clock ne "" && $to_clock ne "" && $from_clock ne $to_clock} { return crossings }
@@ -155,7 +156,7 @@ proc group_of {from to pin from_clock to_clock} {
   }
   return other
 }
-set groups {ports macros crossings "scan chain" configuration nco mixers halfbands "mac accumulate" \
+set groups {out_ready ports macros crossings "scan chain" configuration nco mixers halfbands "mac accumulate" \
   "coefficient broadcast" "adder tree" "zoom other" stream envelope record control}
 
 # Collect the start points by unit and clock: register clock pins, macro clock pins and input ports
@@ -192,9 +193,11 @@ dict for {key pins} $starts {
     set to_clock [get_property $path endpoint_clock]
     if {$from_clock ne ""} { set from_clock [get_name $from_clock] }
     if {$to_clock ne ""} { set to_clock [get_name $to_clock] }
-    set group [group_of $from $to $pin $from_clock $to_clock]
+    set group [group_of $from $to $pin $from_clock $to_clock [get_full_name [get_property $path startpoint]]]
     set slack [get_property $path slack]
-    dict set ends $group $endpoint 1
+    if {![dict exists $ends $group $endpoint] || $slack < [dict get $ends $group $endpoint]} {
+      dict set ends $group $endpoint $slack
+    }
     if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
       dict set worst $group [list $slack [path_text $path]]
     }
@@ -212,8 +215,10 @@ foreach group [concat $groups [expr {[dict exists $worst other] ? "other" : ""}]
     continue
   }
   lassign [dict get $worst $group] slack text
-  puts [format "path_groups: %s %s %s %-22s %+8.1f ps  %5d end points  %s" $mode $check $code $group $slack \
-    [dict size [dict get $ends $group]] $text]
+  set failing 0
+  foreach value [dict values [dict get $ends $group]] { if {$value < 0} { incr failing } }
+  puts [format "path_groups: %s %s %s %-22s %+8.1f ps  %5d end points, %5d failing  %s" $mode $check $code $group $slack \
+    [dict size [dict get $ends $group]] $failing $text]
 }
 
 # Hold the groups to the whole design's worst path

@@ -5,6 +5,7 @@ include = [
   "signoff/pingtung_ddc.limits.toml",
   "signoff/pingtung_ddc-$variant.limits.toml",
   "signoff/pingtung_ddc.design.toml",
+  "signoff/pingtung_ddc.modes.toml",
   "eco/$eco/signoff.toml",
 ]
 name = "pingtung_ddc-$variant-eco-$eco"

@@ -1,4 +1,4 @@
-# Pingtung-DDC design settings, shared by the sign-off configurations of the released layout and of its ECOs
+# Pingtung-DDC design settings, shared by the sign-off configurations of every variant and ECO
 
 # Macros: the kit's abstracts and typical timing, with models of the project's own
 [[macro]]
@@ -18,15 +18,6 @@ name = "fakeram_256x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 model = ["tb/models/fakeram_256x64.sv"]
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/pingtung_ddc.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pingtung_ddc.shift.sdc"]
 
 # Crossings, as the specification lists them
 [[crossing]]
