@@ -9,6 +9,7 @@ PYTHON_EXE ?= python3
 
 # Threads and time limits; pass THREADS=4 while other runs share the machine
 BACKEND_THREADS ?= $(THREADS)
+OPENROAD_RUN = openroad -no_splash -exit -threads $(BACKEND_THREADS)
 BACKEND_TIMEOUT ?= 4h
 
 # Kit files for the GDS
@@ -31,13 +32,13 @@ endef
 # Run one layout script with its log, and show its summary lines
 # The old output is removed first, so that a failed run leaves none behind.
 # $(1): script, $(2): input database, $(3): output database, $(4): log name, $(5): more settings,
-# $(6): folder of the logs and reports, the back end's own by default
+# $(6): folder of the logs and reports, the back end's own by default, $(7): the tool, the router by default
 define backend_run
 	@mkdir -p $(or $(6),$(BACKEND_DIR))/logs $(or $(6),$(BACKEND_DIR))/reports
 	@$(if $(3),rm -f $(3),true)
 	@echo "backend: $(4), log in $(or $(6),$(BACKEND_DIR))/logs/$(4).log"
 	@STAGE_INPUT=$(2) STAGE_OUTPUT=$(3) REPORT_DIR=$(or $(6),$(BACKEND_DIR))/reports ROUTE_THREADS=$(BACKEND_THREADS) $(5) \
-	  timeout $(BACKEND_TIMEOUT) $(PNR_RUN) $(1) > $(or $(6),$(BACKEND_DIR))/logs/$(4).log 2>&1 \
+	  timeout $(BACKEND_TIMEOUT) $(or $(7),$(PNR_RUN)) $(1) > $(or $(6),$(BACKEND_DIR))/logs/$(4).log 2>&1 \
 	  || { tail -20 $(or $(6),$(BACKEND_DIR))/logs/$(4).log; echo "backend: $(4) failed"; exit 1; }
 	@grep -E "^[a-z_]+: " $(or $(6),$(BACKEND_DIR))/logs/$(4).log | grep -v "^flow: read" || true
 endef
@@ -100,13 +101,29 @@ $(BACKEND_DIR)/eco.odb: $(BACKEND_DIR)/eco.stamp
 
 eco: $(BACKEND_DIR)/eco.odb
 
+# Parasitics of the routed design by OpenROAD's extractor, which sign-off uses. The router's own extraction read
+# derivative C's setup slack up to 47 ps apart from sign-off's (run agreement-c), so variant c's Vt recovery
+# times on these. OpenROAD reads the layout as DEF.
+SIGNOFF_EXTRACTION_c := 1
+ifeq ($(SIGNOFF_EXTRACTION_$(VARIANT)),1)
+ECO_SPEF_SLOW ?= $(BACKEND_DIR)/eco_rcx.spef
+ECO_SPEF_FAST ?= $(BACKEND_DIR)/eco_rcx.spef
+VT_PARASITICS = $(BACKEND_DIR)/eco_rcx.spef
+endif
+
+$(BACKEND_DIR)/eco_rcx.stamp: $(BACKEND_DIR)/eco.odb backend-force
+	$(call backend_stamp,flow/extract.tcl $(BACKEND_DIR)/eco.def flow/common.tcl $(FLOW_SETTINGS))
+
+$(BACKEND_DIR)/eco_rcx.spef: $(BACKEND_DIR)/eco_rcx.stamp
+	$(call backend_run,flow/extract.tcl,$(BACKEND_DIR)/eco.def,$@,extract_eco,,,$(OPENROAD_RUN))
+
 # Leakage recovery by Vt swaps on the routed design
 # Sign-off's parasitics of eco.odb, given as ECO_SPEF_SLOW and ECO_SPEF_FAST, count into the stamp.
-$(BACKEND_DIR)/vt.stamp: $(BACKEND_DIR)/eco.odb backend-force
+$(BACKEND_DIR)/vt.stamp: $(BACKEND_DIR)/eco.odb $(VT_PARASITICS) backend-force
 	$(call backend_stamp,flow/vt_recovery.tcl $(BACKEND_DIR)/eco.odb $(BACKEND_COMMON) $(ECO_SPEF_SLOW) $(ECO_SPEF_FAST))
 
 $(BACKEND_DIR)/vt.odb: $(BACKEND_DIR)/vt.stamp
-	$(call backend_run,flow/vt_recovery.tcl,$(BACKEND_DIR)/eco.odb,$@,vt)
+	$(call backend_run,flow/vt_recovery.tcl,$(BACKEND_DIR)/eco.odb,$@,vt,$(if $(ECO_SPEF_SLOW),ECO_SPEF_SLOW=$(ECO_SPEF_SLOW) ECO_SPEF_FAST=$(ECO_SPEF_FAST)))
 
 vt: $(BACKEND_DIR)/vt.odb
 

@@ -7,6 +7,11 @@ set top $::env(FLOW_TOP)
 
 # Read the kit's views: every Vt flavor and the macros, SS corner for timing
 proc read_kit {} {
+  read_lefs
+  read_liberties
+}
+
+proc read_lefs {} {
   global platform tech_lef vt_flavors macro_masters
   read_lef $tech_lef
   foreach {tag vt} $vt_flavors {
@@ -15,7 +20,17 @@ proc read_kit {} {
   foreach macro $macro_masters {
     read_lef $platform/lef/$macro.lef
   }
-  read_liberties
+}
+
+# Read a layout from its database, or from its DEF over the kit's abstracts where the timer cannot read the
+# database
+proc read_layout {path} {
+  if {[file extension $path] eq ".def"} {
+    read_lefs
+    read_def $path
+  } else {
+    read_db $path
+  }
 }
 
 # Read the cell and macro Liberty files, at SS alone or at the named corners (pairs of corner and kit code)
@@ -41,10 +56,13 @@ proc read_liberties {{corners {}}} {
 }
 
 # Read a stage's database with its clock tree built, at both corners, ready for repair
-proc read_clocked_stage {{corners {slow SS fast FF}}} {
+# Parasitics given by corner are read ahead of the constraints, whose port delays count from the clock
+# arrivals that they time.
+proc read_clocked_stage {{corners {slow SS fast FF}} {parasitics {}}} {
   global platform repair_dont_use
   read_liberties $corners
-  read_db $::env(STAGE_INPUT)
+  read_layout $::env(STAGE_INPUT)
+  foreach {corner spef} $parasitics { read_spef -corner $corner $spef }
   set ::clock_tree_built 1
   read_constraints $::env(FLOW_SDC)
   if {[llength [get_ports -quiet scan_en]]} { unset_case_analysis [get_ports scan_en] }
@@ -55,12 +73,11 @@ proc read_clocked_stage {{corners {slow SS fast FF}}} {
 }
 
 proc set_route_adjustments {} {
-  global delay_bank_macro macro_halo
-  # Hold back a quarter of M2 to M4 for the detailed router
-  # Those layers reach the cells' pins. M5 to M7 reach none, so a tenth is held
-  # back there.
-  set_global_routing_layer_adjustment M2-M4 0.25
-  set_global_routing_layer_adjustment M5-M7 0.10
+  global delay_bank_macro macro_halo layer_adjustments
+  # Hold back a share of each layer's tracks for the detailed router, by the settings
+  foreach {layers adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
 
   # Give back the held tracks in front of each delay bank's pin face
   # Every bank brings about 200 pins out on M4 at its west edge, inside the
@@ -212,6 +229,62 @@ proc cell_slack {cell} {
     if {[string is double -strict $early] && $early < $hold} { set hold $early }
   }
   return [list $setup $hold]
+}
+
+# Compare two DEFs of one layout, of which the second may differ only in the flavors of cells' masters, and
+# return the count of cells renamed; stop on any other difference
+proc compare_flavors {old_def new_def stage} {
+  set old [open $old_def]
+  set new [open $new_def]
+  set section ""
+  set pattern {_ASAP7_75t_(R|L|SL) }
+  set renamed 0
+  set differing 0
+  while {[gets $old old_line] >= 0} {
+    if {[gets $new new_line] < 0} {
+      incr differing
+      break
+    }
+    if {[regexp {^(END )?([A-Z]+)} $old_line -> end name]} { set section [expr {$end eq "" ? $name : ""}] }
+    if {$old_line eq $new_line} continue
+    if {$section eq "COMPONENTS" && [regsub $pattern $old_line {_ASAP7_75t_ } old_plain] \
+      && [regsub $pattern $new_line {_ASAP7_75t_ } new_plain] && $old_plain eq $new_plain} {
+      incr renamed
+      continue
+    }
+    if {$differing < 5} { puts "$stage: layout differs: $old_line | $new_line" }
+    incr differing
+  }
+  if {[gets $new new_line] >= 0} { incr differing }
+  close $old
+  close $new
+  if {$differing} { error "the layout changed beyond the swaps: $differing lines differ" }
+  return $renamed
+}
+
+# Swap each cell whose worst setup slack is under a limit to its twin of a faster flavor, with the same
+# footprint and pins. Slacks are read once, ahead of any swap, and cells that drive a clock net are left alone.
+proc swap_faster {slack_limit from to} {
+  set db [ord::get_db]
+  set chosen {}
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {![regexp "^(.+)_ASAP7_75t_${from}\$" [$master getName] -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_$to]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth]} continue
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} { set drives_clock 1 }
+    }
+    if {$drives_clock || [lindex [cell_slack $cell] 0] >= $slack_limit} continue
+    lappend chosen $inst $twin
+  }
+  foreach {inst twin} $chosen { $inst swapMaster $twin }
+  puts [format "flow: %d cells under %.1f ps of setup slack swapped from %s to %s" [expr {[llength $chosen] / 2}] \
+    $slack_limit $from $to]
 }
 
 # Route nets again after an incremental global route was started: drop their wires, end the global route,

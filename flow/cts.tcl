@@ -358,7 +358,7 @@ foreach corner {slow fast} {
 # Repair setup, then hold with a margin
 # The margin covers the difference between these estimates and extraction at
 # the fast corner.
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $setup_repair_margin
 hold_spare_flops 0
 repair_timing -hold -hold_margin 10
 hold_spare_flops 1

@@ -80,14 +80,16 @@ if {$coefficient_access ne "none"} {
   }
 }
 
-# Route again the nets that the router left with markers, with their neighbours, up to three rounds
+# Route again the nets that the router left with markers, with their neighbours, a round for each reach
 # The detailed router can end with a few markers at a dense macro pin face. Routed afresh from new
 # guides, together with the nets around them, they find other tracks; alone, one was left open.
-for {set round 1} {$round <= 3} {incr round} {
+set round 0
+foreach reach $marker_reaches {
+  incr round
   set report $::env(REPORT_DIR)/eco_markers_$round.rpt
   file delete -force $report
   drt::check_drc -output_file $report
-  set nets [marker_nets $report [expr {1.5 * $round}]]
+  set nets [marker_nets $report $reach]
   if {![dict size $nets]} break
   puts "eco: round $round, [dict size [marker_nets $report]] nets with markers, [dict size $nets] with their neighbours"
   global_route -start_incremental

@@ -108,12 +108,14 @@ set core_width [expr {$core_x2 - $core_x1}]
 set core_height [expr {$core_y2 - $core_y1}]
 
 # Give each column the share of the core's length that its units take of the cell and macro area, so that
-# every column starts at about the same utilization. Top-level cells belong to no column.
+# every column starts at about the same utilization. Top-level cells belong to no column. A variant that keeps
+# another's columns gives their east edges instead.
 set total_area [tcl::mathop::+ {*}[dict values $column_area]]
 set column_bounds {}
 set x $core_x1
 dict for {column area} $column_area {
   set x2 [expr {$core_x1 + round(($x - $core_x1 + $core_width * $area / $total_area) / $site_width) * $site_width}]
+  if {[info exists column_edges] && [dict exists $column_edges $column]} { set x2 [dict get $column_edges $column] }
   set x2 [expr {min($x2, $core_x2)}]
   if {$column eq [lindex [dict keys $columns] end]} { set x2 $core_x2 }
   dict set column_bounds $column [list $x $x2]

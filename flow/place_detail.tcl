@@ -38,7 +38,13 @@ puts "flow: after buffering, worst setup slack [format %.1f [sta::worst_slack -m
 report_checks -path_delay max -group_path_count 20 -format end > $build/reports/place_buffered_ends.txt
 report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $build/reports/place_buffered_paths.txt
 
-repair_timing -setup
+# Lift the cells of near-critical paths to LVT, where the variant asks for it, ahead of sizing and buffering
+if {$vt_lift_slack > 0} {
+  swap_faster $vt_lift_slack R L
+  puts "flow: after the Vt lift, worst setup slack [format %.1f [sta::worst_slack -max]] ps"
+}
+
+repair_timing -setup {*}[expr {$setup_repair_margin > 0 ? [list -setup_margin $setup_repair_margin] : {}}]
 detailed_placement
 improve_placement
 check_placement

@@ -59,7 +59,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   set report $::env(REPORT_DIR)/congestion_repair.rpt
   file delete -force $report
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_repair_margin
   hold_spare_flops 0
   repair_timing -hold -hold_margin 10
   hold_spare_flops 1

@@ -102,6 +102,11 @@ if {[info exists ::env(FLOW_MACRO_CLOCK_LEVELS)]} { set macro_clock_levels $::en
 set signal_layers M2-M7
 set bottom_signal_layer M2
 set top_signal_layer M7
+# Global-route tracks held back for the detailed router: a quarter of M2 to M4, which reach the cells' pins, and a
+# tenth of M5 to M7, which reach none
+set layer_adjustments {M2-M4 0.25 M5-M7 0.10}
+# Reach in um around the router's markers within which the routing ECO routes nets again, one round each
+set marker_reaches {1.5 3.0 4.5}
 
 # Power grid
 set grid_pin_layer M9
@@ -115,6 +120,10 @@ set synchronizer_first_stage {*sync.stage1*}
 # Placement
 set place_density 0.62
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFF* ICG* DHL* DLL*}
+# Setup slack under which placement swaps RVT cells to LVT ahead of repair; 0 leaves the flavors to synthesis
+set vt_lift_slack 0
+# Setup slack that repair aims for, in placement and after the tree and global route
+set setup_repair_margin 0
 
 # Spare cells: on in variants b and c, which take late changes in metal alone. Variant a keeps release 1.0's netlist.
 set spare_cells [expr {$variant ne "a"}]

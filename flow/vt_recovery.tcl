@@ -5,7 +5,12 @@ source [file join [file dirname [info script]] common.tcl]
 set start [clock seconds]
 
 # Read the routed design at both corners, and at typical for leakage
-read_clocked_stage {slow SS fast FF typical TT}
+# Parasitics given from outside are read ahead of the constraints too, as sign-off reads its own.
+set given_parasitics {}
+if {[info exists ::env(ECO_SPEF_SLOW)] && [info exists ::env(ECO_SPEF_FAST)]} {
+  set given_parasitics [list slow $::env(ECO_SPEF_SLOW) fast $::env(ECO_SPEF_FAST) typical $::env(ECO_SPEF_SLOW)]
+}
+read_clocked_stage {slow SS fast FF typical TT} $given_parasitics
 set_routing_layers -signal $signal_layers -clock M5-M7
 set_route_adjustments
 set db [ord::get_db]
@@ -88,11 +93,12 @@ set leakage_before [report_leakage "routed"]
 # Set the floors that no batch may break
 # Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's timing reads above
 # sign-off at single endpoints after recovery, up to 6.0 ps in variant a on the NCO lane offsets and 10.7 ps in
-# variant b with its spare cells, so each variant adds its own guard to that figure. On estimated wires
-# near-critical slack read up to 27 ps high, in the envelope's squarers, so 35 ps is held there.
+# variant b with its spare cells, so each variant adds its own guard to that figure; a variant whose stage
+# times as sign-off does sets its own. On estimated wires near-critical slack read up to 27 ps high, in the
+# envelope's squarers, so 35 ps is held there.
 set period [get_property [get_clocks clk] period]
 set specified_floor [expr {0.02 * $period}]
-set extraction_guard [expr {$variant eq "b" ? 12.0 : 8.0}]
+set extraction_guard [expr {[info exists vt_guard] ? $vt_guard : ($variant eq "b" ? 12.0 : 8.0)}]
 set endpoint_floor [expr {$parasitics eq "estimated parasitics" ? 35.0 : $specified_floor + $extraction_guard}]
 puts [format "vt: slow setup held per endpoint at its routed slack or %.1f ps, whichever is smaller:\
   %.1f ps, 2%% of the period, and %.1f ps for the stage's parasitics against sign-off's" $endpoint_floor $specified_floor \
@@ -286,35 +292,11 @@ puts [format "vt: leakage at TT from %.4f to %.4f mW, %.1f%% less" $leakage_befo
 # Compare the layout with the one read: only the cells' flavors may differ
 # The DEF is written first, and the database only once the comparison passes.
 write_def $output.def
-set old [open $unswapped_def]
-set new [open $output.def]
-set section ""
-set pattern {_ASAP7_75t_(R|L|SL) }
-set renamed 0
-set differing 0
-while {[gets $old old_line] >= 0} {
-  if {[gets $new new_line] < 0} {
-    incr differing
-    break
-  }
-  if {[regexp {^(END )?([A-Z]+)} $old_line -> end name]} { set section [expr {$end eq "" ? $name : ""}] }
-  if {$old_line eq $new_line} continue
-  if {$section eq "COMPONENTS" && [regsub $pattern $old_line {_ASAP7_75t_ } old_plain] \
-    && [regsub $pattern $new_line {_ASAP7_75t_ } new_plain] && $old_plain eq $new_plain} {
-    incr renamed
-    continue
-  }
-  if {$differing < 5} { puts "vt: layout differs: $old_line | $new_line" }
-  incr differing
+if {[catch {compare_flavors $unswapped_def $output.def vt} renamed] || $renamed != $swapped} {
+  file delete $unswapped_def $output.def
+  error "the layout changed beyond the swaps: $renamed, for $swapped swaps"
 }
-if {[gets $new new_line] >= 0} { incr differing }
-close $old
-close $new
 file delete $unswapped_def
-if {$differing || $renamed != $swapped} {
-  file delete $output.def
-  error "the layout changed beyond the swaps: $differing lines differ, $renamed cells renamed for $swapped swaps"
-}
 puts "vt: layout unchanged but for $renamed cells' flavors: same cells, placement, pins and wiring"
 
 write_db $output.odb

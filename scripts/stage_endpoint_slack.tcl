@@ -14,8 +14,12 @@ foreach file [list $::env(STAGE_INPUT) $::env(ENDPOINT_SPEF)] {
 }
 
 # Read the stage's database and parasitics as the stage timed them
+# With ENDPOINT_SPEF_FIRST the parasitics are also read ahead of the constraints, as a stage does that is
+# given them from outside.
 source [file join [file dirname [info script]] .. flow common.tcl]
-read_clocked_stage {slow SS fast FF}
+set parasitics {}
+if {[info exists ::env(ENDPOINT_SPEF_FIRST)]} { set parasitics [list slow $::env(ENDPOINT_SPEF) fast $::env(ENDPOINT_SPEF)] }
+read_clocked_stage {slow SS fast FF} $parasitics
 read_spef $::env(ENDPOINT_SPEF)
 
 # List each endpoint's worst setup slack at SS up to a ceiling
