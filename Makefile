@@ -45,7 +45,7 @@ ifneq ($(SOURCE_PATCHES),)
 RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
 endif
 
-.PHONY: sources synth floorplan pdn scan spares place early equivalence check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
+.PHONY: sources synth floorplan pdn scan spares place early equivalence held-hashes held-final check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -69,16 +69,19 @@ define run_logged
 endef
 
 # Copy the sources and apply the variant's patches, where it has any
+# The copy is made aside and replaces the folder only where it differs, so that runs reading the folder at the
+# same time see no change.
 # $(1): folder of the copy, $(2): patches, $(3): design file, relative to the project, to point into the copy
 define copy_sources
-	@rm -rf $(1)
-	@mkdir -p $(1) && cp -r $(SOURCE_COPIED) $(1)/
-	@for patch in $(2); do \
+	@new=$(1).new.$$$$; rm -rf $$new; mkdir -p $$new && cp -r $(SOURCE_COPIED) $$new/ || exit 1; \
+	for patch in $(2); do \
 	  echo "sources: applying $$patch to the copy in $(1)"; \
-	  patch -p1 --batch --forward --quiet -d $(1) < $$patch || { echo "sources: FAIL, $$patch does not apply"; exit 1; }; \
-	done
-	@$(PYTHON_EXE) scripts/relocate_design.py $(1)/$(3) --prefix $(1) --folders $(subst $(space),$(comma),$(SOURCE_COPIED)) \
-	  --out $(1)/$(3)
+	  patch -p1 --batch --forward --quiet -d $$new < $$patch || { echo "sources: FAIL, $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/relocate_design.py $$new/$(3) --prefix $(1) --folders $(subst $(space),$(comma),$(SOURCE_COPIED)) \
+	  --out $$new/$(3) || { rm -rf $$new; exit 1; }; \
+	if diff -r -q $$new $(1) > /dev/null 2>&1; then rm -rf $$new; echo "sources: $(1) is up to date"; \
+	else rm -rf $(1) && mv -T $$new $(1); fi
 endef
 
 sources:
@@ -162,6 +165,39 @@ equivalence: $(BUILD)/$(EQ_STAGE).odb
 	$(call run_logged,equivalence,env EQ_STAGE=$(EQ_STAGE) $(EQ_RUN) $(DESIGN) $(BUILD))
 	@tail -1 $(LOGS)/equivalence.log
 
+# Files that must stay as their release wrote them, by the hashes in HELD_HASHES
+# Variants a and b keep their synthesized netlists and placed DEFs of release 1.4, and variant a its final DEF of
+# release 1.2. A file that is missing, or that the list does not name, fails.
+HELD_HASHES ?= flow/release.sha256
+HELD_FILES ?= $(BUILD)/synth.v $(BUILD)/place_detail.def
+
+# Compare files $(1) with their listed hashes
+define check_held
+	@test -s $(HELD_HASHES) || { echo "held: FAIL, no $(HELD_HASHES)"; exit 1; }
+	@unread=$$(grep -v -n -E '^(#.*|[0-9a-f]{64}  [^ ]+)?$$' $(HELD_HASHES)); \
+	  test -z "$$unread" || { echo "held: FAIL, unreadable line in $(HELD_HASHES): $$unread"; exit 1; }
+	@failed=0; for file in $(1); do \
+	  expected=$$(awk -v file=$$file '$$2 == file { print $$1 }' $(HELD_HASHES)); \
+	  if [ -z "$$expected" ]; then echo "held: FAIL, $(HELD_HASHES) holds no hash of $$file"; failed=$$((failed + 1)); \
+	  elif [ "$$(echo "$$expected" | wc -l)" != 1 ]; then echo "held: FAIL, $(HELD_HASHES) lists $$file more than once"; failed=$$((failed + 1)); \
+	  elif [ ! -f $$file ]; then echo "held: FAIL, no $$file"; failed=$$((failed + 1)); \
+	  else \
+	    actual=$$(sha256sum < $$file | cut -d' ' -f1); \
+	    if [ "$$actual" = "$$expected" ]; then echo "held: $$file is the release's (sha256 $$actual)"; \
+	    else echo "held: FAIL, $$file has sha256 $$actual, not the release's $$expected"; failed=$$((failed + 1)); fi; \
+	  fi; \
+	done; \
+	if [ $$failed != 0 ]; then echo "held: FAIL, $$failed of $(words $(1)) files are not as $(HELD_HASHES) lists them"; exit 1; fi; \
+	echo "held: PASS, each file matches $(HELD_HASHES)"
+endef
+
+held-hashes: $(BUILD)/place_detail.odb
+	$(call check_held,$(HELD_FILES))
+
+# The final DEF of the back end, which make signoff checks without remaking it
+held-final:
+	$(call check_held,$(BACKEND_DIR)/vt.def)
+
 # Synthesis through global placement and scan stitching, with the floorplan and constraint checks
 ci-flow:
 	$(MAKE) $(BUILD)/scan_stitch.odb
@@ -170,13 +206,13 @@ ci-flow:
 
 # RTL, testbench and mutants, by the sign-off command
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-function:
+function: sources
 	@mkdir -p $(LOGS)
 	$(STAGE_LIMIT) signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) --only $(FUNCTION_CHECKS) --out $(VARIANT_BUILD)/function 2>&1 | tee $(LOGS)/function.log | grep -vE "^(note|  )"
 	@tail -1 $(LOGS)/function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== function checks failed"; exit 1; }
 
 # The same checks on the sources of variant b's release ECO, its patches applied
-eco-function:
+eco-function: sources
 	@mkdir -p $(LOGS)
 	$(MAKE) --no-print-directory VARIANT=b eco-sources
 	$(STAGE_LIMIT) signoff run $(ECO_SIGNOFF) -D variant=b -D eco=$(RELEASE_ECO_b) --only $(FUNCTION_CHECKS) \
@@ -188,10 +224,16 @@ halfbands:
 	python3 scripts/design_halfbands.py --check
 
 # Continuous integration: for each variant, the function checks beside the flow through global placement, then
-# equivalence; and the function checks of variant b's release ECO on its patched sources. Each step notes its success in build/ci_steps.txt; every step runs even after a failure, and the
-# last line counts them.
-CI_VARIANTS = a b
-CI_STEPS = halfbands eco-function $(foreach variant,$(CI_VARIANTS),function-$(variant) ci-flow-$(variant) equivalence-$(variant))
+# equivalence, and for variants a and b detailed placement held to the release's hashes; and the function
+# checks of variant b's release ECO on its patched sources. Each step notes its success in build/ci_steps.txt; every step runs even
+# after a failure, and the last line counts them.
+# The held hashes and equivalence read the flow that ci-flow builds in the same folder, so they run after the
+# others, one at a time.
+CI_VARIANTS = a b c
+HELD_VARIANTS = a b
+CI_STEPS = halfbands eco-function $(foreach variant,$(CI_VARIANTS),function-$(variant) ci-flow-$(variant) equivalence-$(variant)) \
+  $(foreach variant,$(HELD_VARIANTS),held-hashes-$(variant))
+CI_LATER = held-hashes-% equivalence-%
 CI_LOG = build/ci_steps.txt
 
 ci-step-halfbands:
@@ -206,14 +248,18 @@ ci-step-function-%: FORCE
 ci-step-ci-flow-%: FORCE
 	$(MAKE) --no-print-directory VARIANT=$* ci-flow && echo "ci-step ci-flow-$* ok" >> $(CI_LOG)
 
+ci-step-held-hashes-%: FORCE
+	$(MAKE) --no-print-directory VARIANT=$* held-hashes && echo "ci-step held-hashes-$* ok" >> $(CI_LOG)
+
 ci-step-equivalence-%: FORCE
 	$(MAKE) --no-print-directory VARIANT=$* equivalence EQ_STAGE=scan_stitch && echo "ci-step equivalence-$* ok" >> $(CI_LOG)
 
 ci:
 	@mkdir -p build
-	@rm -f $(CI_LOG)
-	-@$(MAKE) --no-print-directory -k -j2 --output-sync=target $(addprefix ci-step-,$(filter-out equivalence-%,$(CI_STEPS)))
-	-@$(MAKE) --no-print-directory -k $(addprefix ci-step-,$(filter equivalence-%,$(CI_STEPS)))
+	@: > $(CI_LOG)
+	-@$(foreach variant,$(CI_VARIANTS),$(MAKE) --no-print-directory VARIANT=$(variant) sources;) true
+	-@$(MAKE) --no-print-directory -k -j2 --output-sync=target $(addprefix ci-step-,$(filter-out $(CI_LATER),$(CI_STEPS)))
+	-@$(MAKE) --no-print-directory -k $(addprefix ci-step-,$(filter $(CI_LATER),$(CI_STEPS)))
 	@passed=$$(grep -c "^ci-step" $(CI_LOG) || true); \
 	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
 	  grep "^ci-step" $(CI_LOG) || true; \
@@ -326,6 +372,8 @@ reset-x:
 # Where the variant's release carries an ECO (RELEASE_ECO), its base is built and signed off first and must be
 # the layout that the ECO was written for. The ECO is then built on it, signed off under its own configuration
 # and checked, and the hand-off views come from its layout.
+# Variant a's final DEF must stay release 1.2's (final-def). Derivative C's [frozen] table reads variant b's
+# base, so that base is built and held to release 1.4's before C's own build (base-b).
 SIGNOFF_STAGES ?= place cts groute route eco vt gds
 SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x
 ECO_SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim check-spares reset-x eco-drc
@@ -335,6 +383,10 @@ SIGNOFF_TIMEOUT ?= 4h
 SIGNOFF_HELD = -o $(FINAL).odb -o $(BACKEND_DIR)/$(TOP).gds
 ECO_CHECK_ROWS = $(patsubst eco-eco-%,eco-%,$(addprefix eco-,$(ECO_SIGNOFF_CHECKS)))
 ECO_STEPS = eco-base eco-build handoff "eco signoff run" $(ECO_CHECK_ROWS)
+FINAL_HELD_VARIANTS = a
+FINAL_HELD := $(filter $(VARIANT),$(FINAL_HELD_VARIANTS))
+FROZEN_BASE_c := b
+FROZEN_BASE := $(FROZEN_BASE_$(VARIANT))
 
 # Call make by MAKE_COMMAND, so that make -n prints this recipe and runs none of it
 SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory
@@ -359,17 +411,20 @@ signoff:
 	    *) row "$$name" "$$(echo $$line | cut -d' ' -f2)" $$took "$$(echo $$line | cut -c1-100)"; failed=$$((failed + 1));; \
 	  esac; }; \
 	not_run() { reason=$$1; shift; for name in "$$@"; do row "$$name" "NOT RUN" 0 "$$reason"; failed=$$((failed + 1)); done; }; \
+	$(if $(FROZEN_BASE),step base-$(FROZEN_BASE) $(SIGNOFF_MAKE) VARIANT=$(FROZEN_BASE) ECO=$(RELEASE_ECO_$(FROZEN_BASE)) vt eco-base;) \
 	built=0; \
 	if [ -z "$(strip $(SIGNOFF_STAGES))" ]; then \
 	  row build SKIPPED 0 "no stages given, so the layout was not rebuilt"; failed=$$((failed + 1)); built=1; \
 	elif step build $(SIGNOFF_MAKE) $(SIGNOFF_STAGES); then built=1; fi; \
 	if [ $$built = 1 ]; then \
+	  $(if $(FINAL_HELD),step final-def $(SIGNOFF_MAKE) $(SIGNOFF_HELD) held-final;) \
 	  $(if $(RELEASE_ECO),,step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff;) \
 	  verdict "signoff run" signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) $(SIGNOFF_ARGS); \
 	  for check in $(SIGNOFF_CHECKS); do step $$check $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $$check; done; \
 	  $(if $(RELEASE_ECO),$(signoff_eco)) \
 	else \
-	  not_run "the build failed" $(if $(RELEASE_ECO),,handoff) "signoff run" $(SIGNOFF_CHECKS) $(if $(RELEASE_ECO),$(ECO_STEPS)); \
+	  not_run "the build failed" $(if $(FINAL_HELD),final-def) $(if $(RELEASE_ECO),,handoff) "signoff run" $(SIGNOFF_CHECKS) \
+	    $(if $(RELEASE_ECO),$(ECO_STEPS)); \
 	fi; \
 	echo "signoff: summary"; printf '  %-24s %-8s %6s  %s\n' step result seconds detail; cat $$summary; \
 	if [ $$failed = 0 ]; then echo "signoff: SIGNED OFF, every step passed"; \

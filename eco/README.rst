@@ -55,8 +55,11 @@ released sources and their locked testbench, which runs the released bench on th
 
 The DRC deck checks a fifth of the die's windows at each seed. ``eco-drc`` lists the windows that the
 rerouted nets cross (``drc_windows.tsv``) and runs the sign-off drc check at seeds 1, 2, 3 and on, each into
-its own folder, until every one of them has been drawn. It fails on a drc failure, and when a window is still
-undrawn after 32 seeds (``ECO_DRC_SEEDS``). A seed that passed on the same GDS is not run again.
+its own folder, until every one of them has been drawn. Four seeds run side by side on two threads each
+(``ECO_DRC_JOBS``, ``ECO_DRC_THREADS``). It fails on a drc failure, and when a window is still undrawn after
+32 seeds (``ECO_DRC_SEEDS``). A seed that passed on the same GDS is not run again. Once a seed has passed,
+its window clips (about 300 MB) are removed, and ``clips.tsv`` in its ``drc`` folder keeps the box and grid
+window of each clip for the count. A seed that failed keeps its clips.
 
 The patch
 ---------

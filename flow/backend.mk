@@ -207,7 +207,6 @@ ECO_SPARES = $(FLOW_BUILD)/spares.tsv
 ECO_PATCHES = $(sort $(wildcard $(ECO_SOURCE)/*.patch))
 ECO_SIGNOFF = signoff/pingtung_ddc-eco.toml
 ECO_SIGNOFF_VARS = -D variant=$(VARIANT) -D eco=$(ECO)
-SIGNOFF_THREADS ?= 8
 
 .PHONY: eco-metal eco-sources eco-synth eco-base eco-checks eco-picture eco-drc
 
@@ -290,10 +289,15 @@ eco-picture:
 	@echo "eco_picture: wrote $(ECO_DIR)/eco_region.png"
 
 # DRC of an ECO at further seeds until every window that its rerouted nets cross has been drawn
-# The deck checks a sample of the die's windows at each seed. A seed's run is kept while the GDS that it
-# checked stands, so that the procedure can go on where it stopped.
+# The deck checks a sample of the die's windows at each seed. Seeds run ECO_DRC_JOBS at a time, each on
+# ECO_DRC_THREADS threads and into a folder of its own. A seed's run is kept while the GDS that it checked
+# stands, so that the procedure can go on where it stopped.
 ECO_DRC_SEEDS ?= 32
+ECO_DRC_JOBS ?= 4
+ECO_DRC_THREADS ?= 2
 
+# Each seed's window clips take about 300 MB, so 32 seeds can fill a disk. Once a seed has passed, its clips are
+# listed in clips.tsv, which the window count reads in their place, and removed. A failed seed keeps them.
 eco-drc:
 	@test -n "$(ECO)" || { echo "eco_drc: name the ECO, as ECO=trial"; exit 1; }
 	@for file in $(ECO_BASE).def $(ECO_DIR)/eco.def $(ECO_DIR)/$(FLOW_TOP).gds; do \
@@ -302,22 +306,45 @@ eco-drc:
 	@$(PYTHON_EXE) scripts/eco_windows.py $(ECO_BASE).def $(ECO_DIR)/eco.def --out $(ECO_DIR)/drc_windows.tsv \
 	  | tee $(ECO_DIR)/logs/eco_windows.log | grep -v "^eco_windows:   "
 	@gds_sum=$$(sha256sum < $(ECO_DIR)/$(FLOW_TOP).gds); runs=""; \
-	for seed in $$(seq 1 $(ECO_DRC_SEEDS)); do \
-	  out=$(ECO_DIR)/drc_seed$$seed; log=$(ECO_DIR)/logs/drc_seed$$seed.log; runs="$$runs $$out/drc"; \
-	  if [ -f $$out/checked.sha256 ] && [ "$$(cat $$out/checked.sha256)" = "$$gds_sum" ]; then \
-	    echo "eco_drc: seed $$seed passed on this GDS before, kept"; \
-	  else \
-	    echo "eco_drc: seed $$seed, log in $$log"; \
-	    timeout 2h signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --seed $$seed --out $$out -j $(SIGNOFF_THREADS) > $$log 2>&1; \
-	    grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $$log | sed "s/^/eco_drc:   /"; \
-	    grep -qE "^PASS +drc" $$log && grep -q "^SIGNOFF PARTIAL" $$log || { echo "eco_drc: FAIL, drc did not pass at seed $$seed"; exit 1; }; \
-	    echo "$$gds_sum" > $$out/checked.sha256; \
-	  fi; \
-	  $(PYTHON_EXE) scripts/drc_windows.py --grid $(ECO_DIR)/eco.def --windows $(ECO_DIR)/drc_windows.tsv $$runs \
-	    > $(ECO_DIR)/logs/drc_windows.log 2>&1; status=$$?; \
-	  grep -E "undrawn|PASS|FAIL" $(ECO_DIR)/logs/drc_windows.log | sed "s/^/  /"; \
-	  if [ $$status = 0 ]; then grep "^drc_windows:   c" $(ECO_DIR)/logs/drc_windows.log; \
-	    echo "eco_drc: PASS, every window drawn by seed $$seed with no marker"; exit 0; fi; \
-	  [ $$status = 2 ] || { echo "eco_drc: FAIL, the window count failed, see $(ECO_DIR)/logs/drc_windows.log"; exit 1; }; \
+	kept() { \
+	  [ -f $$1/checked.sha256 ] && [ "$$(cat $$1/checked.sha256)" = "$$gds_sum" ] \
+	    && { [ -s $$1/drc/clips.tsv ] || ls $$1/drc/window*.gds > /dev/null 2>&1; }; }; \
+	drop_clips() { \
+	  ls $$1/drc/window*.gds > /dev/null 2>&1 || return 0; \
+	  $(PYTHON_EXE) scripts/drc_windows.py --grid $(ECO_DIR)/eco.def $$1/drc > $$1/clips.log 2>&1 \
+	    && [ -s $$1/drc/clips.tsv ] && rm -f $$1/drc/window*.gds; }; \
+	for first in $$(seq 1 $(ECO_DRC_JOBS) $(ECO_DRC_SEEDS)); do \
+	  last=$$((first + $(ECO_DRC_JOBS) - 1)); [ $$last -le $(ECO_DRC_SEEDS) ] || last=$(ECO_DRC_SEEDS); \
+	  started=""; \
+	  for seed in $$(seq $$first $$last); do \
+	    out=$(ECO_DIR)/drc_seed$$seed; log=$(ECO_DIR)/logs/drc_seed$$seed.log; \
+	    if kept $$out; then echo "eco_drc: seed $$seed passed on this GDS before, kept"; continue; fi; \
+	    echo "eco_drc: seed $$seed on $(ECO_DRC_THREADS) threads, log in $$log"; \
+	    timeout 2h signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) --only drc --seed $$seed --out $$out \
+	      -j $(ECO_DRC_THREADS) > $$log 2>&1 & \
+	    started="$$started $$seed"; \
+	  done; \
+	  wait; \
+	  failed=0; \
+	  for seed in $$started; do \
+	    out=$(ECO_DIR)/drc_seed$$seed; log=$(ECO_DIR)/logs/drc_seed$$seed.log; \
+	    grep -E "^(PASS|FAIL) +drc|^SIGNOFF" $$log | sed "s/^/eco_drc:   seed $$seed: /"; \
+	    if grep -qE "^PASS +drc" $$log && grep -q "^SIGNOFF PARTIAL" $$log; then echo "$$gds_sum" > $$out/checked.sha256; \
+	    else echo "eco_drc: FAIL, drc did not pass at seed $$seed, its clips are kept in $$out/drc"; failed=1; fi; \
+	  done; \
+	  [ $$failed = 0 ] || exit 1; \
+	  for seed in $$(seq $$first $$last); do \
+	    out=$(ECO_DIR)/drc_seed$$seed; \
+	    drop_clips $$out || { echo "eco_drc: FAIL, the clips of seed $$seed were not listed, see $$out/clips.log"; exit 1; }; \
+	  done; \
+	  for seed in $$(seq $$first $$last); do \
+	    runs="$$runs $(ECO_DIR)/drc_seed$$seed/drc"; \
+	    $(PYTHON_EXE) scripts/drc_windows.py --grid $(ECO_DIR)/eco.def --windows $(ECO_DIR)/drc_windows.tsv $$runs \
+	      > $(ECO_DIR)/logs/drc_windows.log 2>&1; status=$$?; \
+	    grep -E "undrawn|PASS|FAIL" $(ECO_DIR)/logs/drc_windows.log | sed "s/^/  /"; \
+	    if [ $$status = 0 ]; then grep "^drc_windows:   c" $(ECO_DIR)/logs/drc_windows.log; \
+	      echo "eco_drc: PASS, every window drawn by seed $$seed with no marker"; exit 0; fi; \
+	    [ $$status = 2 ] || { echo "eco_drc: FAIL, the window count failed, see $(ECO_DIR)/logs/drc_windows.log"; exit 1; }; \
+	  done; \
 	done; \
 	echo "eco_drc: FAIL, windows still undrawn after $(ECO_DRC_SEEDS) seeds"; exit 1

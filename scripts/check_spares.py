@@ -87,30 +87,39 @@ def main():
         print(f"check_spares: PASS, no spares inserted and none in {args.def_file}")
         return 0
 
-    # Check every spare against its listing
+    # Check every spare against its listing, and count the taken ones apart from the intact
     failures = [f"{name}: not inserted by the spare stage" for name in extra]
     counts = {}
     for name, spare in sorted(spares.items()):
         key = (spare["column"], spare["type"])
-        inserted, found = counts.get(key, (0, 0))
+        inserted, intact, taken = counts.get(key, (0, 0, 0))
         tie_net = f"spare_{spare['column']}_{spare['cluster']:02d}_tie"
         if name in used:
             faults = ["missing"] if name not in components else []
+            taken += 0 if faults else 1
         else:
             faults = check_spare(name, spare, components, pins, tie_net)
-        counts[key] = (inserted + 1, found + (0 if faults else 1))
+            intact += 0 if faults else 1
+        counts[key] = (inserted + 1, intact, taken)
         failures.extend(f"{name}: {fault}" for fault in faults)
 
     columns = sorted({column for column, _ in counts})
     kinds = sorted({kind for _, kind in counts})
-    print("check_spares: intact of inserted, by type and column")
+    print("check_spares: intact of inserted, by type and column, with the taken ones in parentheses")
     print(f"  {'type':10}" + "".join(f"{column:>12}" for column in columns))
     for kind in kinds:
-        cells = [counts.get((column, kind)) for column in columns]
-        print(f"  {kind:10}" + "".join(f"{'-' if c is None else f'{c[1]}/{c[0]}':>12}" for c in cells))
-    total_inserted = sum(c[0] for c in counts.values())
-    total_found = sum(c[1] for c in counts.values())
-    print(f"check_spares: {total_found} of {total_inserted} spares intact, {len(used)} taken by a change")
+        cells = []
+        for column in columns:
+            count = counts.get((column, kind))
+            if count is None:
+                cells.append("-")
+            else:
+                cells.append(f"{count[1]}/{count[0]}" + (f" ({count[2]})" if count[2] else ""))
+        print(f"  {kind:10}" + "".join(f"{cell:>12}" for cell in cells))
+    total_inserted = sum(count[0] for count in counts.values())
+    total_intact = sum(count[1] for count in counts.values())
+    total_taken = sum(count[2] for count in counts.values())
+    print(f"check_spares: {total_intact} of {total_inserted} spares intact, {total_taken} taken by a change")
 
     # Distance from every placed logic cell to its nearest cluster, whose place is its cells' mean
     clusters = {}
@@ -136,7 +145,7 @@ def main():
             print(f"check_spares:   {line}")
         print(f"check_spares: FAIL, {len(failures)} faults")
         return 1
-    print(f"check_spares: PASS, {total_found} spares intact in {args.def_file}")
+    print(f"check_spares: PASS, {total_intact} spares intact and {total_taken} taken in {args.def_file}")
     return 0
 
 

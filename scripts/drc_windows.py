@@ -101,22 +101,63 @@ def clip_window(path, grid):
     return name
 
 
-# The grid windows of a run's clips, kept beside them, since a new run empties the folder
-def run_windows(folder, paths, grid):
-    cache = os.path.join(folder, "grid_windows.tsv")
-    key = (f"grid\t{grid.columns}\t{grid.rows}\t{grid.width:.6f}\t{grid.height:.6f}"
-           f"\tlayers\t{sorted(ROUTING_LAYERS)}\n")
-    if os.path.exists(cache) and all(os.path.getmtime(cache) >= os.path.getmtime(path) for path in paths):
-        with open(cache) as handle:
-            lines = handle.readlines()
-        if lines and lines[0] == key and len(lines) == len(paths) + 1:
-            return [line.rstrip("\n").split("\t")[1] for line in lines[1:]]
-    names = [clip_window(path, grid) for path in paths]
-    with open(cache, "w") as handle:
-        handle.write(key)
-        for path, name in zip(paths, names):
-            handle.write(f"{os.path.basename(path)}\t{name}\n")
-    return names
+# The clips of a run as (file, box, grid window), listed beside them in clips.tsv. A new run empties the
+# folder, and once a run is judged its clips can be removed, so the listing then stands in for them.
+LISTING = "clips.tsv"
+LISTING_HEADER = ["clip", "x1", "y1", "x2", "y2", "window"]
+
+
+def grid_key(grid):
+    if grid is None:
+        return "grid\tnone"
+    return (f"grid\t{grid.columns}\t{grid.rows}\t{grid.width:.6f}\t{grid.height:.6f}"
+            f"\tlayers\t{sorted(ROUTING_LAYERS)}")
+
+
+def read_listing(path):
+    with open(path) as handle:
+        key = handle.readline().rstrip("\n")
+        header = handle.readline().rstrip("\n").split("\t")
+        if header != LISTING_HEADER:
+            raise ValueError(f"{path}: unexpected header {header}")
+        clips = []
+        for number, line in enumerate(handle, start=3):
+            fields = line.rstrip("\n").split("\t")
+            try:
+                if len(fields) != len(LISTING_HEADER):
+                    raise ValueError
+                clips.append((fields[0], tuple(float(value) for value in fields[1:5]), fields[5]))
+            except ValueError:
+                raise ValueError(f"{path}:{number}: unreadable line: {line.strip()}") from None
+    if not clips:
+        raise ValueError(f"{path} lists no clip")
+    return key, clips
+
+
+def run_clips(folder, grid):
+    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    listing = os.path.join(folder, LISTING)
+    key = grid_key(grid)
+    if not paths:
+        if not os.path.exists(listing):
+            raise ValueError(f"no window clips and no {LISTING} in {folder}")
+        listed_key, clips = read_listing(listing)
+        if grid is not None and listed_key != key:
+            raise ValueError(f"{listing} was written for another grid, and the clips that it lists are removed")
+        return clips
+
+    # Reuse the listing while it is newer than every clip and names the same clips on the same grid
+    if os.path.exists(listing) and all(os.path.getmtime(listing) >= os.path.getmtime(path) for path in paths):
+        listed_key, clips = read_listing(listing)
+        if listed_key == key and [clip[0] for clip in clips] == [os.path.basename(path) for path in paths]:
+            return clips
+    clips = [(os.path.basename(path), window_box(path), clip_window(path, grid) if grid else "-") for path in paths]
+    with open(listing, "w") as handle:
+        handle.write(key + "\n")
+        handle.write("\t".join(LISTING_HEADER) + "\n")
+        for name, box, window in clips:
+            handle.write("\t".join([name, *(str(value) for value in box), window]) + "\n")
+    return clips
 
 
 def window_name(column, row):
@@ -205,11 +246,12 @@ def main():
     touched = {name: [] for name, _ in boxes}
     drawn = {name: [] for name in required}
     for folder in args.folders:
-        paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-        if not paths:
-            print(f"drc_windows: FAIL, no window clips in {folder}")
+        try:
+            clips = run_clips(folder, grid)
+        except (OSError, ValueError) as error:
+            print(f"drc_windows: FAIL, {error}")
             return 1
-        windows = [window_box(path) for path in paths]
+        windows = [box for _, box, _ in clips]
         print(f"drc_windows: {folder}: {len(windows)} windows")
         for window in windows:
             every[tuple(round(value) for value in window)] = window
@@ -218,11 +260,7 @@ def main():
             touched[name].append(len(hits))
             print(f"drc_windows:   {name}: {len(hits)} windows" + "".join(f" {w}" for w in hits))
         if grid:
-            try:
-                named = run_windows(folder, paths, grid)
-            except ValueError as error:
-                print(f"drc_windows: FAIL, {error}")
-                return 1
+            named = [window for _, _, window in clips]
             repeated = sorted({name for name in named if named.count(name) > 1})
             if repeated:
                 print(f"drc_windows: FAIL, {folder}: several clips fall on {', '.join(repeated)}")

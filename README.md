@@ -148,7 +148,8 @@ rest.
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes, in `build/VARIANT/handoff`, with the models checked against flat timing |
 | `make picture` | The placed design with its units' columns coloured, and the final layout |
 | `make doc-pictures`, `doc-eco-picture` | The same pictures scaled to 1600 pixels, and the picture of the release ECO's region, written to `doc/` for this README |
-| `make signoff` | Every stage from a clean checkout, the whole sign-off command and the project's own checks; for variant b also the release ECO, its own sign-off and checks, with the hand-off from its layout |
+| `make held-hashes` | Detailed placement, then the synthesized netlist and placed DEF of variant a or b held to release 1.4's by their hashes in `flow/release.sha256` |
+| `make signoff` | Every stage from a clean checkout, the whole sign-off command and the project's own checks; for variant a also its final DEF held to release 1.2's, for variant b the release ECO, its own sign-off and checks, with the hand-off from its layout, and for variant c first variant b's base, which must be release 1.4's |
 
 Every target takes `VARIANT=a` (the default) or `VARIANT=b` and builds in
 `build/VARIANT`. `build/` should be a link to a folder outside the checkout
@@ -157,7 +158,8 @@ Every target takes `VARIANT=a` (the default) or `VARIANT=b` and builds in
 `make ci` (about 12 minutes) runs, for each variant, the sign-off command's
 lock, design, bench, coverage and mutant checks on the variant's RTL, the
 flow through global placement, the spare stage and scan stitching with the
-floorplan, scan and constraint checks, and equivalence of that netlist with
+floorplan, scan and constraint checks, detailed placement with the hash
+check of `make held-hashes`, and equivalence of the stitched netlist with
 the RTL, beside the halfband design check and the function checks of the
 ECO's patched sources. It does not route either variant or run the whole
 sign-off, which `make signoff` does.
