@@ -9,10 +9,11 @@ holds the coefficient word in two 256x64 macros, brought R27 to R29 with its
 plan, and its own review against the requirements, the specification and its
 floorplan gave R30 to R35. A review of release 1.1 gave R36, the plan
 for spare cells and metal-only ECOs in release 1.3 gave R37 to R46, and the
-plan for the single-shot trigger of release 1.4 gave R47 to R50. Each finding
-below gives the failing case, its severity, the fix that the design carries,
-and the test or run that covers it. A row whose last column says "open" is
-not covered yet.
+plan for the single-shot trigger of release 1.4 gave R47 to R50. Release
+1.5's plan for derivative C, variant b's release 1.4 at 1.25 GHz, gave R51
+to R57. Each finding below gives the failing case, its severity, the fix
+that the design carries, and the test or run that covers it. A row whose
+last column says "open" is not covered yet.
 
 .. list-table::
    :header-rows: 1
@@ -471,3 +472,88 @@ not covered yet.
      - The interface states both.
      - bench test ``single_reset``: ``rst_n`` alone in mid-run with
        ``SINGLE`` set
+   * - R51
+     - Signed off through the shared configuration with ``-D variant=c``,
+       C needs both the common limits, by the file's stem, and its own, by
+       its name, in the lock check. The common file is read first, so its
+       889 ps ``clk`` entry binds and a layout timed at 889 ps passes, and
+       the bank charge is set twice.
+     - serious
+     - C has a configuration of its own, ``signoff/pingtung_ddc-c.toml``,
+       which includes the locked ``pingtung_ddc-c.limits.toml`` and not the
+       common limits.
+     - open: C's sign-off clocks check, which must list 800 ps for
+       ``clk``, and the lock check, in run release-c1
+   * - R52
+     - The modes of the shared design file read SDC files with
+       ``create_clock -period 889`` and eight ``set_max_delay 889`` bounds
+       (scan ports, resets, both crossing directions), so C would be timed
+       at 889 ps. A copy with only the period changed would bound the
+       crossings to 111% of C's period, and no limit would catch it.
+     - serious
+     - C has its own modes and SDC pair, with every bound written from one
+       ``clk_period`` of 800 ps, and C's limits set ``max_delay_ns`` to
+       0.800. The modes of variants a and b moved to
+       ``signoff/pingtung_ddc.modes.toml``.
+     - open: C's sign-off sdc, constraints and exceptions checks in run
+       release-c1
+   * - R53
+     - A timing-agreement fix, a synthesis for 800 ps or an SDC edit in the
+       shared flow moves variant b's Vt-stage decisions (5,489 batches
+       against a 29.8 ps floor), so b's base DEF no longer matches
+       ``eco/single/base.sha256`` and the ECO's metal no longer sits on its
+       base. Variant a loses its release 1.2 layout the same way.
+     - serious
+     - Every setting of C stands in ``flow/settings_c.tcl`` and C's own
+       constraints, which variant c alone reads. CI checks the synthesized
+       netlists and placed DEFs of a and b against release 1.4's by hash,
+       and ``make signoff`` keeps the final-DEF checks of both.
+     - open: the CI hash step, and the final-DEF checks of variant a's and
+       b's ``make signoff`` in runs release-a6 and release-b5
+   * - R54
+     - The die can grow only 1.7% within 22,800 um2. Variant b fills 53.4%
+       at the floorplan and 55.1% placed, so a synthesis for 800 ps that adds
+       only 5% to the floorplan's area starts at about 56%, before the
+       repair of a 60 ps deficit and the further hold buffers of faster
+       cells.
+     - serious
+     - C's utilization at the floorplan is held to at most 56%. Vt swaps,
+       which cost no area, come before sizing, and synthesis for 800 ps is
+       used only where its area fits. The outline does not change, and a
+       miss is reported with the area that it would need.
+     - open: C's utilization at the floorplan, after placement and final,
+       in run release-c1
+   * - R55
+     - Planned on the release 1.3 RTL, C would read ``CTRL[1]`` as 0, while
+       variant b's released register map has ``CTRL.SINGLE``. Software
+       written for b sets ``CTRL`` to 3 and gets a pulse at every firing,
+       four cycles apart at D = 2, and the single-shot cases of release 1.4
+       fail on C.
+     - serious
+     - C is built from variant b's release 1.4 sources, the locked RTL,
+       model and testbench with the patches of ``eco/single`` applied to a
+       copy, and is judged by that testbench.
+     - open: bench, coverage and mutants of C's sources, and the
+       single-shot cases on C's netlist, in run release-c1
+   * - R56
+     - The plan gave 413 ps after the ADC bus and 283 ps before the trigger
+       pin, but not the time after ``out_ready``, the one input without a
+       port register: 800 - 400 - 27 = 373 ps, against 462 ps in variant b.
+       Variant b's closest endpoint at release, ``u_stream.skid_q[9]``, is
+       on that path, which therefore needs about 14% less delay, twice the
+       7% of the register paths, and the stream's port registers take no
+       useful skew.
+     - minor
+     - The specification states the 373 ps, and the path is timed first,
+       on variant b's routed layout re-timed at 800 ps with the gap of every
+       path group.
+     - open: run retime-b800, and C's sign-off setup slack at the
+       ``out_ready`` endpoints in run release-c1
+   * - R57
+     - C's limits hold only the die area, so a die of 330 x 69 um passes
+       while it stands 2 um taller than the slot, and neither the pins nor
+       their order is checked.
+     - minor
+     - C's configuration has a [frozen] table against variant b's base
+       final layout that keeps pins, pin order and outline.
+     - open: C's sign-off frozen check in run release-c1

@@ -15,7 +15,9 @@ signed off (SIGNOFF PASS in run release-b3).
 Ports, pin order, registers, constraints, clocks, resets and scan chains are
 the same in both. Variant a's figures below come from run release-a4 and
 variant b's from run release-b3, both on commit cd1f734 (release 1.3),
-unless a row names another run.
+unless a row names another run. Derivative C, variant b's release 1.4 at
+1.25 GHz in the same die and pins, is described in section Derivative C
+(release 1.5).
 
 Outline
 -------
@@ -364,6 +366,107 @@ from the ECO's layout, and its models lie within 1.70 ps of flat timing
 there too (run release-b4). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
+
+Derivative C (release 1.5)
+--------------------------
+
+Derivative C (variant c) is variant b's release 1.4 at 1.25 GHz (800 ps),
+for a 5.0 GS/s ADC that delivers four samples per cycle. It has variant b's
+die (334.800 x 66.960 um), core, pins, pin layers and pin order, so it drops
+into variant b's slot with no change to the top's floorplan or wiring. Its
+sign-off holds the pins, pin order and outline to variant b's base layout.
+The supplies, resets, scan chain clocks and spare-cell mix are those of
+variant b, and the registers are variant b's release 1.4 map with
+``CTRL.SINGLE`` (Pingtung-DDC interface, section Derivative C). Its scan
+chain lengths and spare listing come from its own layout, in
+``build/c/backend/scan_chains.txt`` and ``build/c/flow/spares.tsv``.
+
+``clk`` runs at 0.800 ns, and ``pclk`` stays at 10 ns (any frequency from 10
+to 100 MHz). The port budgets outside the block are the same as in variant b,
+so the time that the block keeps after or before them shrinks with the
+period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block
+     - Kept inside, variant b
+     - Kept inside, C
+   * - ``adc_*``
+     - input delay up to 0.360 ns
+     - 502 ps
+     - 413 ps
+   * - ``out_ready``
+     - input delay up to 0.400 ns
+     - 462 ps
+     - 373 ps
+   * - ``out_valid``, ``out_i``, ``out_q``
+     - output delay up to 0.400 ns
+     - 462 ps
+     - 373 ps
+   * - ``trig_out``
+     - output delay up to 0.490 ns
+     - 372 ps
+     - 283 ps
+   * - APB ports
+     - input and output delay up to 5.0 ns
+     - 4.7 ns
+     - 4.7 ns
+
+Note that ``out_ready`` has no port register, so its 373 ps must also hold
+the stream logic that acts on it in the same cycle. The ADC, stream and
+trigger port registers are clocked within 40 ps of the mean ``clk`` arrival
+at every corner, and the Liberty models count from the clock pin as in
+variant b.
+
+The macros are charged for the faster clock, which raises the grid's load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Master
+     - Variant b
+     - Derivative C
+   * - ``fakeregfile_128x64`` (each delay-line bank)
+     - 2.0 mW
+     - 2.23 mW
+   * - ``fakeram_256x64`` (each coefficient half and each record memory)
+     - 1.25 mW
+     - 1.39 mW
+
+The block's IR-drop limit stays at 3% per rail. ``make VARIANT=c handoff``
+writes the same views as for variant b (GDS, LEF abstract, Liberty models at
+SS and FF, netlist, SPEF at SS and FF, and the SDC of both modes) into
+``build/c/handoff``. The SDC files are C's own, at 800 ps.
+
+C's figures come from ``make signoff VARIANT=c`` at the release commit
+(run release-c1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Variant b, release 1.4 (run release-b4)
+     - Derivative C (run release-c1)
+   * - Setup at SS, func
+     - +30.8 ps
+     - +17.3 ps
+   * - Hold at FF, func
+     - +6.4 ps
+     - +7.7 ps
+   * - Power on the workload
+     - 86.6 mW
+     - 95.7 mW
+   * - Static IR drop, VDD and VSS
+     - 1.91%, 1.96%
+     - 2.12%, 2.18%
+   * - Vt mix, SLVT and RVT
+     - 3.4%, 92.0%
+     - 3.3%, 87.9%
+   * - Standard-cell leakage at TT, before and after Vt recovery
+     - 0.0507 mW, 0.0333 mW (run release-b3, the same base layout)
+     - 0.0611 mW, 0.0257 mW
 
 Estimates
 ---------

@@ -32,7 +32,7 @@ by one, except ``out_ready`` (see Filtered stream).
    * - ``clk``
      - in
      - ``clk``
-     - Core clock, 1.125 GHz
+     - Core clock, 1.125 GHz (1.25 GHz in derivative C)
    * - ``rst_n``
      - in
      - async
@@ -158,7 +158,8 @@ capture the next event into the record, clear and set ``CTRL.ENABLE``.
 Single-shot trigger
 ~~~~~~~~~~~~~~~~~~~
 
-In variant b from release 1.4, ``CTRL.SINGLE`` makes the trigger single-shot.
+In variant b from release 1.4 and in derivative C, ``CTRL.SINGLE`` makes the
+trigger single-shot.
 With ``SINGLE`` at 1, ``trig_out`` pulses only for the first firing after an
 enable, the one that freezes the record, 7 cycles after the zoom output as
 without ``SINGLE``. Later firings in that run still happen and rearm the
@@ -229,7 +230,7 @@ handshake, and the access waits until the ``clk`` side answers (about five
      - RW
      - 0
      - [0] ``ENABLE``: the data path runs; [1] ``SINGLE``: single-shot
-       trigger (variant b from release 1.4, see Trigger)
+       trigger (variant b from release 1.4 and derivative C, see Trigger)
    * - 0x008
      - ``STATE``
      - RO
@@ -393,7 +394,7 @@ Requests that meet
      - ``pslverr``; the register is unchanged. ``CTRL`` can always be
        written.
    * - ``CTRL`` write while ``CTRL.ENABLE`` is 1 (variant b from
-       release 1.4), for example 3 over 1, or 0 to stop
+       release 1.4 and derivative C), for example 3 over 1, or 0 to stop
      - ``ENABLE`` takes the written bit 0. ``SINGLE`` is unchanged, and
        ``CTRL`` reads the value in effect (1 after a write of 3 over 1).
    * - ``CTRL`` write that sets ``ENABLE`` and ``SINGLE`` together
@@ -493,3 +494,41 @@ chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``. ASAP7's scan
 flop has only an inverted output, so a chain can invert; the length and the
 polarity of each chain are given in the integration notes. ``scan_en`` must
 be 0 in functional mode.
+
+Derivative C
+------------
+
+Derivative C (variant c, release 1.5) runs ``clk`` at 1.25 GHz (800 ps) and
+so takes 5.0 GS/s, four samples per cycle as in the other variants. Its
+ports, pin order, registers and behavior are those of variant b's
+release 1.4, ``CTRL.SINGLE`` included (see Single-shot trigger), and
+``pclk`` keeps its range of 10 MHz to 100 MHz. Every delay that this
+document gives in ``clk`` cycles is the same number of cycles in C, so the
+times shorten with the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Variants a and b (889 ps)
+     - Derivative C (800 ps)
+   * - ADC sample rate
+     - 4.5 GS/s
+     - 5.0 GS/s
+   * - Stream sample rate at decimation D
+     - 1125/D MS/s
+     - 1250/D MS/s
+   * - ``trig_out`` after the zoom output register, 7 cycles
+     - 6.22 ns
+     - 5.60 ns
+   * - Data path stop after ``CTRL.ENABLE`` is cleared, at most 3 cycles
+     - 2.67 ns
+     - 2.40 ns
+   * - ``STATE.CORE_RESET`` after the shortest ``rst_n`` pulse, at least
+       35 cycles
+     - 31 ns
+     - 28 ns
+   * - ``pclk`` below which a read of ``STATE`` can miss that reset
+     - about 32 MHz
+     - about 36 MHz

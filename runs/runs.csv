@@ -48,3 +48,10 @@ eco-trial,cd1f734,metal-only ECO (whole sign-off),30.1,0,6.4,,0,7306.1,56.1,"rel
 eco-single,fce3785,metal-only ECO (whole sign-off),30.8,0,6.4,,0,7306.1,56.1,"release 1.3 layout of b; 11 control-column spares give CTRL.SINGLE: SIGNOFF PASS, cells_added 0, nets_rerouted 26, equiv and rtl prove all 8,330 registers; 18 windows crossed"
 release-a5,cee02ab,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.4, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF identical to release 1.2"
 release-b4,cee02ab,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.4, variant b, clean clone: base SIGNOFF PASS 29 (DEF = release 1.3), ECO single SIGNOFF PASS 30; every project step passed but eco-drc: seeds 1 to 20 clean, 3 of 18 windows undrawn, seed 21 stopped on a full disk"
+retime-b800,308d5d8,variant b's release layout timed at 800 ps,-64.0,,6.5,,,,,"flow's extraction; sign-off -58.9 ps, 1,279 of 17,635 endpoints miss; out_ready 65 of 68 fail, register groups -49 to -62 ps"
+c-1,308d5d8,ECO on routed design,2.5,0,8.4,0,16,,,"C with b's flow at 800 ps, own columns: placement +27.9 ps; router markers at banks 0 and 1 left on 16 nets, no extraction (estimate)"
+c-2,308d5d8,global route,,,,1,,,,"b's columns: one track over on M6 at bank 0's west edge"
+c-3,308d5d8,global route,12.2,0,10.0,0,,,,"RVT cells within 80 ps swapped to LVT before placement repair; repair stops near its own aim"
+c-4,308d5d8,global route,,,,1,,,,"repair aimed 30 ps past the period: placement +51.8, tree +21.6 ps; M6 at bank 0's edge over by one track again"
+c-5,308d5d8,sign-off (whole),27.6,0,7.7,0,0,7493.9,55.2,"no held tracks on M5 to M7, marker nets routed alone first: clean; Vt recovery on the router's extraction; 29 passed, record missing"
+c-6,2ce3bb8,sign-off (whole),17.3,0,7.7,0,0,7493.9,55.2,"Vt stage on OpenRCX parasitics read ahead of the constraints, 3 ps guard: SIGNOFF PASS 29; RVT 87.9%, SLVT 3.3%; leakage 0.0611 to 0.0257 mW"

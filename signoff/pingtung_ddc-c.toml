@@ -39,4 +39,4 @@ reason = "CTRL.SINGLE, loaded only while the data path is stopped and copied int
 [frozen]
 start = "build/b/backend/vt.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "derivative C replaces derivative B in the same slot between the two neighbours"
+reason = "derivative C replaces derivative B in the same slot between the two neighbors"
