@@ -482,8 +482,9 @@ last column says "open" is not covered yet.
      - C has a configuration of its own, ``signoff/pingtung_ddc-c.toml``,
        which includes the locked ``pingtung_ddc-c.limits.toml`` and not the
        common limits.
-     - open: C's sign-off clocks check, which must list 800 ps for
-       ``clk``, and the lock check, in run release-c1
+     - C's sign-off sdc check, which holds the 0.8 ns period and targets of
+       C's limits in both modes at every corner, and the lock check, which
+       finds C's limits included and no other (runs c-6 and release-c1)
    * - R52
      - The modes of the shared design file read SDC files with
        ``create_clock -period 889`` and eight ``set_max_delay 889`` bounds
@@ -495,8 +496,9 @@ last column says "open" is not covered yet.
        ``clk_period`` of 800 ps, and C's limits set ``max_delay_ns`` to
        0.800. The modes of variants a and b moved to
        ``signoff/pingtung_ddc.modes.toml``.
-     - open: C's sign-off sdc, constraints and exceptions checks in run
-       release-c1
+     - C's sign-off sdc (23 of 23), constrained and exceptions checks, every
+       ``set_max_delay`` at 800 ps (``max_delays_ns`` 0.8, runs c-6 and
+       release-c1)
    * - R53
      - A timing-agreement fix, a synthesis for 800 ps or an SDC edit in the
        shared flow moves variant b's Vt-stage decisions (5,489 batches
@@ -508,8 +510,10 @@ last column says "open" is not covered yet.
        constraints, which variant c alone reads. CI checks the synthesized
        netlists and placed DEFs of a and b against release 1.4's by hash,
        and ``make signoff`` keeps the final-DEF checks of both.
-     - open: the CI hash step, and the final-DEF checks of variant a's and
-       b's ``make signoff`` in runs release-a6 and release-b5
+     - CI steps held-hashes-a and held-hashes-b, seen to fail on a changed
+       DEF; the final-def step of variant a (run release-a6), eco-base of
+       variant b (run release-b5) and base-b of derivative C (run
+       release-c1), each PASS
    * - R54
      - The die can grow only 1.7% within 22,800 um2. Variant b fills 53.4%
        at the floorplan and 55.1% placed, so a synthesis for 800 ps that adds
@@ -521,8 +525,9 @@ last column says "open" is not covered yet.
        which cost no area, come before sizing, and synthesis for 800 ps is
        used only where its area fits. The outline does not change, and a
        miss is reported with the area that it would need.
-     - open: C's utilization at the floorplan, after placement and final,
-       in run release-c1
+     - 54.2% at the floorplan, 55.22% placed and 57.03% final, with
+       synthesis for 800 ps at 2.8% more cell area than variant b's (runs
+       c-6 and release-c1)
    * - R55
      - Planned on the release 1.3 RTL, C would read ``CTRL[1]`` as 0, while
        variant b's released register map has ``CTRL.SINGLE``. Software
@@ -533,8 +538,10 @@ last column says "open" is not covered yet.
      - C is built from variant b's release 1.4 sources, the locked RTL,
        model and testbench with the patches of ``eco/single`` applied to a
        copy, and is judged by that testbench.
-     - open: bench, coverage and mutants of C's sources, and the
-       single-shot cases on C's netlist, in run release-c1
+     - bench 16 of 16, coverage 99.7% and 99.1%, mutants 29 of 30 and 20
+       of 20 on C's sources, and gate-level simulation 24 of 24 with the
+       single-shot cases on C's netlists (runs c-6 and release-c1; CI step
+       function-c)
    * - R56
      - The plan gave 413 ps after the ADC bus and 283 ps before the trigger
        pin, but not the time after ``out_ready``, the one input without a
@@ -547,8 +554,9 @@ last column says "open" is not covered yet.
      - The specification states the 373 ps, and the path is timed first,
        on variant b's routed layout re-timed at 800 ps with the gap of every
        path group.
-     - open: run retime-b800, and C's sign-off setup slack at the
-       ``out_ready`` endpoints in run release-c1
+     - run retime-b800 (``out_ready`` -64.0 ps at 800 ps before C); C's
+       closest sign-off endpoint is on ``out_ready``, +17.3 ps at
+       ``u_stream.out_q[11]`` (runs c-6 and release-c1)
    * - R57
      - C's limits hold only the die area, so a die of 330 x 69 um passes
        while it stands 2 um taller than the slot, and neither the pins nor
@@ -556,4 +564,5 @@ last column says "open" is not covered yet.
      - minor
      - C's configuration has a [frozen] table against variant b's base
        final layout that keeps pins, pin order and outline.
-     - open: C's sign-off frozen check in run release-c1
+     - C's sign-off frozen check: 0 changes of pins, pin order and outline
+       against variant b's base (runs c-6 and release-c1)

@@ -440,15 +440,15 @@ writes the same views as for variant b (GDS, LEF abstract, Liberty models at
 SS and FF, netlist, SPEF at SS and FF, and the SDC of both modes) into
 ``build/c/handoff``. The SDC files are C's own, at 800 ps.
 
-C's figures come from ``make signoff VARIANT=c`` at the release commit
-(run release-c1).
+C's figures come from run c-6, whose layout ``make signoff VARIANT=c``
+rebuilt at the release commit (run release-c1).
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Variant b, release 1.4 (run release-b4)
-     - Derivative C (run release-c1)
+     - Derivative C (runs c-6 and release-c1)
    * - Setup at SS, func
      - +30.8 ps
      - +17.3 ps

@@ -323,3 +323,25 @@ mutant check is where they are seen to fail.
    * - Test list
      - ``+test=,``
      - "no test named"
+   * - ``make held-hashes`` (CI step held-hashes)
+     - one line appended to variant b's ``place_detail.def``; a hash list
+       with one digit of a's placed DEF changed; a file the list does not
+       name; a missing file; an unreadable line
+     - "held: FAIL, build/b/flow/place_detail.def has sha256 4a5ac070...,
+       not the release's 3fc3763b..."; "1 passed, 1 failed" in ``make ci``
+       with the changed list; the others fail with their own line
+   * - ``make held-final`` (variant a's final-def step)
+     - one line appended to variant a's ``vt.def``
+     - "held: FAIL, build/a/backend/vt.def has sha256 24ec1ef7..., not the
+       release's 43918e8a..."
+   * - ``scripts/check_spares.py``, taken spares counted apart
+     - the ECO's layout without ``--used``
+     - "FAIL, 30 faults" (with ``--used``: 638 intact and 11 taken)
+   * - ``scripts/drc_windows.py`` from a seed's clip listing
+     - an empty seed folder; a listing made for another grid; an unreadable
+       line
+     - each fails with its own line
+   * - ``scripts/endpoint_agreement.py``
+     - derivative C's routed layout timed on the router's own extraction
+       (run agreement-c)
+     - "agreement: FAIL, 1603 endpoints differ by more than 3.0 ps"

@@ -55,3 +55,7 @@ c-3,308d5d8,global route,12.2,0,10.0,0,,,,"RVT cells within 80 ps swapped to LVT
 c-4,308d5d8,global route,,,,1,,,,"repair aimed 30 ps past the period: placement +51.8, tree +21.6 ps; M6 at bank 0's edge over by one track again"
 c-5,308d5d8,sign-off (whole),27.6,0,7.7,0,0,7493.9,55.2,"no held tracks on M5 to M7, marker nets routed alone first: clean; Vt recovery on the router's extraction; 29 passed, record missing"
 c-6,2ce3bb8,sign-off (whole),17.3,0,7.7,0,0,7493.9,55.2,"Vt stage on OpenRCX parasitics read ahead of the constraints, 3 ps guard: SIGNOFF PASS 29; RVT 87.9%, SLVT 3.3%; leakage 0.0611 to 0.0257 mW"
+agreement-c,2ce3bb8,Vt recovery (flow against sign-off timing),17.3,0,7.7,,,,,"router's extraction -46.7 to +5.3 ps of sign-off's; OpenRCX read before the constraints: -23.9 to +2.0 ps, the slow side from the router's timer; 3 ps guard; floor check PASS"
+drc-c,2ce3bb8,sign-off drc at seeds 1 to 3,,,,,0,,,"C: 0 markers judged at each seed, 104 of 238 windows together"
+release-c1,e09b32b,sign-off (whole),17.3,0,7.7,0,0,7493.9,55.2,"release 1.5, derivative C, clean clone: SIGNOFF PASS 30, every project step passed; final DEF = run c-6's"
+release-a6,e09b32b,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.5, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
