@@ -10,17 +10,40 @@ number of samples. Filtered samples leave on a valid/ready stream, and a
 512-sample pretrigger record is read over APB. It is one flat ASAP7 block in
 two variants, which differ only in the coefficient memory. From release 1.4,
 variant b's trigger can be made single-shot (`CTRL.SINGLE`), a change made
-in metal alone on its release 1.3 layout.
+in metal alone on its release 1.3 layout. Release 1.5 adds derivative C,
+variant b's release 1.4 function at 1.25 GHz (800 ps, 5.0 GS/s) in variant
+b's die, pins and pin order, a speed grade made by implementation alone.
 
 ## Variants
 
-Release 1.4 is made from commit cee02ab (runs release-a5 and release-b4,
-`make signoff` on a clean checkout of that commit for each variant). The
-commits after it change only records and documents.
+Release 1.5 is made from commit e09b32b (runs release-a6, release-b5 and
+release-c1, `make signoff` on a clean checkout of that commit for each
+variant). The commits after it change only records and documents.
 
-**Variant b, derivative B: SIGNOFF PASS for the base and for the ECO (run
-release-b4, commit cee02ab); the ECO's DRC of every window that its wiring
-crosses stays open on a 'tool:' row, since the deck's draw reaches three of
+**Derivative C (variant c), variant b at 800 ps: SIGNOFF PASS, and every
+step of its `make signoff` passed (run release-c1, commit e09b32b): setup
++17.3 ps at SS, hold +7.7 ps at FF, in variant b's die, pins and pin
+order.**
+Derivative C (variant c) builds from variant b's release 1.4 sources, the
+locked RTL, model and testbench with the patches of the ECO `single` applied
+to a copy, so its register map is variant b's with `CTRL.SINGLE`. It has its
+own constraints, written from the 800 ps period, its own sign-off
+configuration (`signoff/pingtung_ddc-c.toml`), whose frozen table holds its
+die, pins and pin order to variant b's base layout, and its own flow
+settings (`flow/settings_c.tcl`), which variants a and b never read. Timing
+closed by the Vt mix alone: before placement repair, every RVT cell on a
+path within 80 ps of the clock goes to LVT, and repair aims 30 ps past the
+period. Vt recovery then returned 18,491 cells to RVT, above a 16 ps floor
+and a 3 ps guard measured on C's layout, once its timing read the
+sign-off command's parasitics (run agreement-c). C keeps variant b's
+columns and macro places, at 54.2% utilization at the floorplan.
+
+![Derivative C: final layout of run c-6, drawn by make doc-pictures](doc/layout_c.png)
+
+**Variant b, derivative B: release 1.4's layouts, rebuilt byte for byte;
+SIGNOFF PASS for the base and for the ECO (run
+release-b5, commit e09b32b); the ECO's DRC of every window that its wiring
+crosses stays open on a 'tool:' row, since the deck's draw reaches two of
 its 18 windows rarely or never.**
 Variant b's release 1.4 is release 1.3's final layout with the metal-only
 ECO `single`, which adds the single-shot trigger `CTRL.SINGLE`
@@ -39,8 +62,8 @@ utilization.
 
 ![Variant b: final layout of run release-b3, the base of release 1.4, drawn by make doc-pictures](doc/layout_b.png)
 
-**Variant a, release 1.0's design: SIGNOFF OPEN (run release-a5, commit
-cee02ab).** Variant a meets the requirements' memory list in its
+**Variant a, release 1.0's design: SIGNOFF OPEN (run release-a6, commit
+e09b32b).** Variant a meets the requirements' memory list in its
 coefficient memory, one `fakeram_256x128`, but misses the outline. The 84 um
 macro must stand upright, because on its side no pin access passed the
 router's checker and the DRC deck (runs route-3 to route-5), so the die is
@@ -55,41 +78,44 @@ byte for byte, and it has neither spare cells nor `CTRL.SINGLE`: its
 Both variants have five delay-line banks, where the requirements' memory
 list, written for the planned four MACs per rail, names four (review finding
 R24), so variant a has eight macros and variant b nine. The variant is
-chosen by a define in its design file (`designs/a.json`, `designs/b.json`),
-and the RTL builds variant a when neither is given.
+chosen by a define in its design file (`designs/a.json`, `designs/b.json`;
+`designs/c.json` takes variant b's), and the RTL builds variant a when
+neither is given.
 
-### Changes since release 1.3
+### Changes since release 1.4
 
-- `CTRL.SINGLE` (bit 1, variant b): with it set, `trig_out` pulses only for
-  the first firing after an enable, the one that freezes the record. A
-  `CTRL` write loads it only while `CTRL.ENABLE` is 0 (review R47), and the
-  `clk` side copies it with the configuration.
-- The released RTL is now locked. The change is the ECO `single`: patches
-  of the RTL, the model, the testbench and variant b's design file in
-  `eco/single/`, which make applies to a copy, and a metal patch that maps
-  the changed cones onto 11 spares by hand. The patched sources are
-  synthesized at release settings for the ECO's equivalence check, and
-  `make eco-function` (part of `make ci`) runs the bench, coverage and
-  mutants on them.
-- The ECO's sign-off (run eco-single) proves every register of its layout
-  against the patched synthesis and the patched RTL, passes the crossing
-  check with a qualified entry for the new bit, and holds the base layers,
-  pins, pin order and outline to release 1.3's with no cell added and 26
-  nets rerouted, the patch's own count.
-- `make signoff` of variant b builds the base, checks its hash against
-  `eco/single/base.sha256`, signs it off, then builds, signs off and checks
-  the ECO, and writes the hand-off views from the ECO's layout. Variant a's
-  `make signoff` runs the same steps as before.
-- `eco-drc` may take up to 32 seeds, since the ECO's wiring crosses 18 of
-  the 238 windows, and `scripts/drc_windows.py` decides a clip whose
-  routing shapes split closely between two windows by its centre.
-- Review findings R47 to R50 and their coverage are in the review table.
+- Derivative C: its design file, its constraints (`constraints/pingtung_ddc-c.*.sdc`,
+  every bound written from `clk_period`), its sign-off configuration with
+  C's locked limits, its own modes, the crossing entry of `CTRL.SINGLE` and a
+  frozen table against variant b's base (review R51, R52, R57), and its flow
+  settings. `make VARIANT=c` copies and patches the sources into
+  `build/c/source` first.
+- Variant b's release layout timed at 800 ps before C's first layout:
+  `out_ready` -64.0 ps, every register group -49 to -62 ps (run retime-b800,
+  review R56).
+- C's Vt stage reads parasitics from OpenROAD's extractor, which gives the
+  sign-off command's file exactly, ahead of its constraints; the router's own
+  extraction read C's setup up to 47 ps apart from sign-off's (run
+  agreement-c, [tools/README.rst](tools/README.rst)).
+- Variants a and b do not change. `make held-hashes` and CI hold their
+  synthesized netlists and placed DEFs to release 1.4's by hash, `make
+  signoff` holds variant a's final DEF to release 1.2's and variant b's base
+  to release 1.4's, and C's `make signoff` builds and checks variant b's base
+  first (review R53).
+- CI runs the function checks, the flow to scan stitching and equivalence
+  for variant c as well.
+- `eco-drc` runs four seeds side by side on two threads each and removes a
+  seed's window clips once it has passed. The spare check counts the spares
+  that an ECO took apart from the intact ones.
+- Review findings R51 to R57 and their coverage are in the review table.
 
 ## Targets and results
 
-Each variant's figures come from its release run on commit cee02ab,
-variant a's from run release-a5 and variant b's from the ECO's sign-off and
-checks in run release-b4 (the sign-off command's `report.json`, or the
+Derivative C's figures come from run c-6 (commit 2ce3bb8's flow) and its
+release run release-c1 on commit e09b32b, which rebuilt the same layout
+byte for byte (final DEF sha256 `890456d4...`). Variant a's and b's come from their release runs on commit
+cee02ab, variant a's from run release-a5 and variant b's from the ECO's
+sign-off and checks in run release-b4 (the sign-off command's `report.json`, or the
 project's own script where the source column names it, run on the same
 layout), unless a cell names another run. Variant a's final layout is
 release 1.2's, so its figures are those of run release-a3. Variant b's
@@ -98,36 +124,36 @@ release-b3. The SRAM macros have typical-only timing views, derated by 10% at SS
 and FF, so every figure that involves a macro path is an estimate, and so
 are power and IR drop, which rest on the planned macro power.
 
-| Target | Specification | Variant a (run release-a5) | Variant b with the ECO (run release-b4) | Source |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +25.5 ps (func), +514.0 ps (shift); +30.9 ps before Vt recovery (run vt-floor) | +30.8 ps (func), +362.8 ps (shift); +30.1 ps on the base, +30.0 ps before Vt recovery (run vt-floor-r13) | sign-off slack |
-| Hold at FF | 8 ps uncertainty | +7.1 ps (func and shift); +7.1 ps before Vt recovery | +6.4 ps (func and shift), on a spare flop's chain link, as on the base; +6.4 ps before Vt recovery | sign-off slack |
-| Vt recovery's setup floor | each endpoint at the smaller of its slack before and 17.8 ps | met, 7.7 ps to spare at the closest endpoint; the stage reads at most 3.8 ps above sign-off, within its 8 ps guard (run vt-floor-r13) | met, 12.3 ps to spare at the closest endpoint; the stage reads at most 10.7 ps above sign-off, within its 12 ps guard (run vt-floor-r13) | `scripts/check_vt_floor.py` |
-| APB clock | 10 ns, asynchronous, 300 ps uncertainty | met in both modes | met in both modes | sign-off slack |
-| Port budgets | ADC in 360 ps, stream 400 ps, trigger out 490 ps, APB 5 ns | met | met | sign-off slack, sdc |
-| Port registers against the mean clock arrival | within 44 ps | 12.2 ps; 9.8 ps SS, 6.4 ps FF | 12.1 ps; 13.3 ps SS, 7.4 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
-| Clock skew, insertion, slew | slew 60 ps | 28.3 ps, 266 ps, 20.3 ps | 30.5 ps, 248 ps, 24.4 ps | `scripts/clock_report.tcl` at SS; sign-off clocks (slew) |
-| Throughput | at least 4.0 ADC samples per cycle | 4.0 | 4.0 | bench workload run |
-| Trigger latency after the zoom output | at most 9 cycles | 7 | 7 | bench workload run |
-| Macros | seven in the requirements' list | 8 | 9 | sign-off macros |
-| Placed cells | about 50,000 (ceiling 100,000) | 47,551 (42,509 synthesized) | 46,496 (42,430 synthesized; 42,508 from the patched sources), 638 of them unused spares | sign-off placement, size |
-| Outline | 5:1, die at most 22,800 um2 | **442.8 x 88.56 um, 39,214 um2 (missed, listed)** | 334.8 x 66.96 um, 22,418 um2 | sign-off goals |
-| Utilization | 53% at the start | **30.1% at the floorplan, 30.6% placed (missed, listed)**, 31.9% final | 53.4% at the floorplan, 55.1% placed, 56.1% final | `scripts/measure_utilization.tcl` |
-| Static IR drop per rail | 3% | VDD 1.95% (13.6 mV), VSS 1.77% (12.4 mV) | VDD 1.91% (13.4 mV), VSS 1.96% (13.7 mV) | sign-off ir |
-| Power on the workload | none | 84.7 mW, of which macros 55.3 mW | 86.6 mW, of which macros 58.6 mW; clock tree cells 6.29 mW | sign-off power |
-| Macro charges | per master, in each variant's limits | banks 2.0 mW, 256x128 2.5 mW, 256x64 1.2 mW | banks 2.0 mW, 256x64 1.25 mW | the specification's limits |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 4.1%, RVT 92.6% (11.6% and 75.7% before) | SLVT 3.4%, RVT 92.0% (7.2% and 82.2% before) | `scripts/measure_vt_mix.tcl` |
-| Standard-cell leakage at TT | before and after recovery | 0.0727 mW before, 0.0409 mW after | 0.0507 mW before, 0.0333 mW after | `scripts/measure_leakage.tcl` |
-| Coverage | 90% of lines and branches | 99.7% and 99.1% | 99.7% and 99.1% on the patched sources | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) on the patched sources; further draws for the new logic (run eco-single) | sign-off mutants |
-| Equivalence | routed netlist equal to RTL | proved | proved, the ECO's layout against the patched synthesis and the patched RTL, 8,330 of 8,330 registers each | sign-off equiv, rtl |
-| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r13) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-r13); on the ECO's layout seeds 1 to 18 each PASS, 15 of the 18 windows that its wiring crosses drawn, 3 open on a 'tool:' row (run eco-single) | sign-off routing, drc, lvs; `make eco-drc` |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | models within 2.11 ps of flat timing (run handoff-r13) | from the ECO's layout, models within 1.70 ps of flat timing (run release-b4) | `make handoff` |
-| Scan | eight chains, full scan | 7 x 1,122 or 1,123 on clk, 428 on pclk | 7 x 1,128 or 1,129 on clk, 433 on pclk, spare flops included | `scripts/scan_shift_sim.sh` |
-| Control outputs after reset | never unknown | known after both resets | known after both resets | `make reset-x` |
-| Hold buffers | budgets: 800 to 1,600 at the macro inputs; all buffers, the tree and hold fixing within 20% over the synthesized cells | macro 1,518, functional 439, shift 394 in the final layout (run release-1); placed cells 11.9% over synthesized | macro 243, functional 451, shift 389 after global route (run spares-b); placed cells 8.1% over synthesized, spares aside | `scripts/classify_hold_buffers.tcl` |
-| Spare cells | about 1 to 2% of placed cells, no cell more than about 15 um from a cluster | none | 649 in 46 clusters (1.4%), farthest cell 15.5 um; 11 taken by the ECO, the other 638 intact | `scripts/check_spares.py` |
-| Metal-only ECO | own sign-off, base layers frozen, every crossed window drawn | none | `single`: SIGNOFF PASS, 0 cells added, 26 nets rerouted, 11 spares taken, 15 of 18 crossed windows drawn, 3 open on a 'tool:' row (runs eco-single, release-b4); trial: SIGNOFF PASS, 22 nets rerouted (run eco-trial) | sign-off frozen, goals; `make eco-drc` |
+| Target | Specification | Variant a (run release-a5) | Variant b with the ECO (run release-b4) | Derivative C (runs c-6, release-c1) | Source |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +25.5 ps (func), +514.0 ps (shift); +30.9 ps before Vt recovery (run vt-floor) | +30.8 ps (func), +362.8 ps (shift); +30.1 ps on the base, +30.0 ps before Vt recovery (run vt-floor-r13) | 800 ps, 27 ps uncertainty: setup +17.3 ps (func, on `out_ready`), +261.5 ps (shift); +37.5 ps before Vt recovery (run agreement-c) | sign-off slack |
+| Hold at FF | 8 ps uncertainty | +7.1 ps (func and shift); +7.1 ps before Vt recovery | +6.4 ps (func and shift), on a spare flop's chain link, as on the base; +6.4 ps before Vt recovery | +7.7 ps (func and shift), on a spare flop's chain link | sign-off slack |
+| Vt recovery's setup floor | each endpoint at the smaller of its slack before and 17.8 ps | met, 7.7 ps to spare at the closest endpoint; the stage reads at most 3.8 ps above sign-off, within its 8 ps guard (run vt-floor-r13) | met, 12.3 ps to spare at the closest endpoint; the stage reads at most 10.7 ps above sign-off, within its 12 ps guard (run vt-floor-r13) | each endpoint at the smaller of its slack before and 16 ps: met, 1.3 ps to spare at the closest endpoint; the stage reads at most 2.0 ps above sign-off, within its 3 ps guard (run agreement-c) | `scripts/check_vt_floor.py` |
+| APB clock | 10 ns, asynchronous, 300 ps uncertainty | met in both modes | met in both modes | met in both modes | sign-off slack |
+| Port budgets | ADC in 360 ps, stream 400 ps, trigger out 490 ps, APB 5 ns | met | met | the same budgets, leaving 413, 373 and 283 ps at 800 ps: met | sign-off slack, sdc |
+| Port registers against the mean clock arrival | within 44 ps | 12.2 ps; 9.8 ps SS, 6.4 ps FF | 12.1 ps; 13.3 ps SS, 7.4 ps FF | within 40 ps: 4.6 ps SS, 5.6 ps FF (sign-off); 6.7 ps SS, 5.3 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
+| Clock skew, insertion, slew | slew 60 ps | 28.3 ps, 266 ps, 20.3 ps | 30.5 ps, 248 ps, 24.4 ps | 20.1 ps, 228 ps, 23.6 ps | `scripts/clock_report.tcl` at SS; sign-off clocks (slew) |
+| Throughput | at least 4.0 ADC samples per cycle | 4.0 | 4.0 | 4.0 (5.0 GS/s) | bench workload run |
+| Trigger latency after the zoom output | at most 9 cycles | 7 | 7 | 7 | bench workload run |
+| Macros | seven in the requirements' list | 8 | 9 | 9 | sign-off macros |
+| Placed cells | about 50,000 (ceiling 100,000) | 47,551 (42,509 synthesized) | 46,496 (42,430 synthesized; 42,508 from the patched sources), 638 of them unused spares | 49,201 (44,388 synthesized for 800 ps), 649 of them unused spares | sign-off placement, size |
+| Outline | 5:1, die at most 22,800 um2 | **442.8 x 88.56 um, 39,214 um2 (missed, listed)** | 334.8 x 66.96 um, 22,418 um2 | 334.8 x 66.96 um, 22,418 um2, variant b's die, pins and pin order (frozen check) | sign-off goals |
+| Utilization | 53% at the start | **30.1% at the floorplan, 30.6% placed (missed, listed)**, 31.9% final | 53.4% at the floorplan, 55.1% placed, 56.1% final | 54.2% at the floorplan (at most 56%), 55.2% placed, 57.0% final | `scripts/measure_utilization.tcl` |
+| Static IR drop per rail | 3% | VDD 1.95% (13.6 mV), VSS 1.77% (12.4 mV) | VDD 1.91% (13.4 mV), VSS 1.96% (13.7 mV) | VDD 2.12% (14.9 mV), VSS 2.18% (15.3 mV) | sign-off ir |
+| Power on the workload | none | 84.7 mW, of which macros 55.3 mW | 86.6 mW, of which macros 58.6 mW; clock tree cells 6.29 mW | 95.7 mW at 1.25 GHz | sign-off power |
+| Macro charges | per master, in each variant's limits | banks 2.0 mW, 256x128 2.5 mW, 256x64 1.2 mW | banks 2.0 mW, 256x64 1.25 mW | scaled by the clock: banks 2.23 mW, 256x64 1.39 mW | the specification's limits |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 4.1%, RVT 92.6% (11.6% and 75.7% before) | SLVT 3.4%, RVT 92.0% (7.2% and 82.2% before) | SLVT 3.3%, RVT 87.9% (7.1% and 50.3% before) | `scripts/measure_vt_mix.tcl` |
+| Standard-cell leakage at TT | before and after recovery | 0.0727 mW before, 0.0409 mW after | 0.0507 mW before, 0.0333 mW after | 0.0611 mW before, 0.0257 mW after | `scripts/measure_leakage.tcl` |
+| Coverage | 90% of lines and branches | 99.7% and 99.1% | 99.7% and 99.1% on the patched sources | 99.7% and 99.1% on B's release 1.4 sources | sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) on the patched sources; further draws for the new logic (run eco-single) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
+| Equivalence | routed netlist equal to RTL | proved | proved, the ECO's layout against the patched synthesis and the patched RTL, 8,330 of 8,330 registers each | proved against the synthesis at 800 ps and the RTL, 8,333 of 8,333 registers each | sign-off equiv, rtl |
+| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r13) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-r13); on the ECO's layout seeds 1 to 18 each PASS, 15 of the 18 windows that its wiring crosses drawn, 3 open on a 'tool:' row (run eco-single) | none; DRC at seeds 1 to 3 each PASS, 104 of 238 windows together (run drc-c) | sign-off routing, drc, lvs; `make eco-drc` |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | models within 2.11 ps of flat timing (run handoff-r13) | from the ECO's layout, models within 1.70 ps of flat timing (run release-b4) | models within 1.67 ps of flat timing | `make handoff` |
+| Scan | eight chains, full scan | 7 x 1,122 or 1,123 on clk, 428 on pclk | 7 x 1,128 or 1,129 on clk, 433 on pclk, spare flops included | 1,024 bits through 8 chains | `scripts/scan_shift_sim.sh` |
+| Control outputs after reset | never unknown | known after both resets | known after both resets | known after both resets | `make reset-x` |
+| Hold buffers | budgets: 800 to 1,600 at the macro inputs; all buffers, the tree and hold fixing within 20% over the synthesized cells | macro 1,518, functional 439, shift 394 in the final layout (run release-1); placed cells 11.9% over synthesized | macro 243, functional 451, shift 389 after global route (run spares-b); placed cells 8.1% over synthesized, spares aside | macro 384, functional 978, shift 454 after global route | `scripts/classify_hold_buffers.tcl` |
+| Spare cells | about 1 to 2% of placed cells, no cell more than about 15 um from a cluster | none | 649 in 46 clusters (1.4%), farthest cell 15.5 um; 11 taken by the ECO, the other 638 intact | 649, as in variant b, all intact | `scripts/check_spares.py` |
+| Metal-only ECO | own sign-off, base layers frozen, every crossed window drawn | none | `single`: SIGNOFF PASS, 0 cells added, 26 nets rerouted, 11 spares taken, 15 of 18 crossed windows drawn, 3 open on a 'tool:' row (runs eco-single, release-b4); trial: SIGNOFF PASS, 22 nets rerouted (run eco-trial) | none | sign-off frozen, goals; `make eco-drc` |
 
 ## Using it
 
@@ -140,7 +166,7 @@ rest.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, for both variants (below) |
+| `make ci` | The test command, for every variant (below) |
 | `make place`, `cts`, `groute`, `route`, `eco`, `vt`, `gds` | The flow stage by stage; each stage reruns only when the content of its inputs changes. `make spares` runs the spare stage alone |
 | `make check-spares` | The spares of the final layout against the spare stage's listing, and each cell's distance to its nearest cluster |
 | `make eco-metal ECO=NAME`, `eco-checks`, `eco-drc`, `eco-picture` | A metal-only ECO of variant b from `eco/NAME` (`single` when ECO is not given), its scan and spare checks, DRC until every window that it crosses is drawn, and a picture of its region; its sign-off is `signoff run signoff/pingtung_ddc-eco.toml -D eco=NAME` (`eco/README.rst`) |
@@ -151,18 +177,18 @@ rest.
 | `make held-hashes` | Detailed placement, then the synthesized netlist and placed DEF of variant a or b held to release 1.4's by their hashes in `flow/release.sha256` |
 | `make signoff` | Every stage from a clean checkout, the whole sign-off command and the project's own checks; for variant a also its final DEF held to release 1.2's, for variant b the release ECO, its own sign-off and checks, with the hand-off from its layout, and for variant c first variant b's base, which must be release 1.4's |
 
-Every target takes `VARIANT=a` (the default) or `VARIANT=b` and builds in
-`build/VARIANT`. `build/` should be a link to a folder outside the checkout
+Every target takes `VARIANT=a` (the default), `VARIANT=b` or `VARIANT=c` and
+builds in `build/VARIANT`. `build/` should be a link to a folder outside the checkout
 (for example under /var/cache), since the databases are large.
 
-`make ci` (about 12 minutes) runs, for each variant, the sign-off command's
+`make ci` (19 minutes on a clean clone of commit e09b32b, while the three release runs shared the machine) runs, for each variant, the sign-off command's
 lock, design, bench, coverage and mutant checks on the variant's RTL, the
 flow through global placement, the spare stage and scan stitching with the
 floorplan, scan and constraint checks, detailed placement with the hash
 check of `make held-hashes`, and equivalence of the stitched netlist with
 the RTL, beside the halfband design check and the function checks of the
-ECO's patched sources. It does not route either variant or run the whole
-sign-off, which `make signoff` does.
+ECO's patched sources. The hash check runs for variants a and b alone. It
+routes no variant and runs no whole sign-off, which `make signoff` does.
 
 ## Documents
 
@@ -183,12 +209,27 @@ sign-off, which `make signoff` does.
 
 ![Variant b: placed design with each column's units coloured, drawn by make doc-pictures](doc/placement_b.png)
 
+![Derivative C: placed design with each column's units coloured, drawn by make doc-pictures](doc/placement_c.png)
+
 ## Closed and open
 
+Derivative C has SIGNOFF PASS at 800 ps in run release-c1, with every step
+of its `make signoff` passed: the build of variant b's base held to release
+1.4's, C's own build, the hand-off views (models within 1.67 ps of flat
+timing), the sign-off command's 30 checks (the frozen check of die, pins
+and pin order against variant b among them), the clock report with its
+40 ps window, utilization, the Vt mix, leakage, the scan shift through all
+8 chains, the spare check and the reset check. DRC passed at seeds 1 to 3
+(run drc-c), and the Vt stage's floor and guard were measured on C's layout
+(run agreement-c). Variants a and b rebuilt their release layouts byte for
+byte (runs release-a6 and release-b5), and CI holds their synthesized
+netlists and placed DEFs to release 1.4's.
+
 Variant b's release 1.4 has SIGNOFF PASS for both its base and its ECO in
-run release-b4, and every step of its `make signoff` passed except the
-last, `eco-drc`, which had not drawn three of the ECO's 18 windows by seed
-20 and then stopped on a full disk (below).
+runs release-b4 and release-b5, and every step of its `make signoff` passed
+except the last, `eco-drc`, which in run release-b4 drew 16 of the ECO's 18
+windows in 32 seeds, each passing (`runs/release-b4.rst`,
+`runs/release-b4-drc.txt`); run release-b5 repeats it on the same GDS.
 That step stays open on the 'tool:' row `eco-drc-b`, and the router's
 checker, which finds no marker on the ECO's layout, stands in for those
 windows. Release 1.3 of variant b, its base, is signed off (runs release-b3
@@ -223,12 +264,22 @@ Open:
   list: nine macros, with the coefficient memory as two `fakeram_256x64`.
   Variant a keeps the list's coefficient macro but misses the outline. Both
   have five delay-line banks where the list names four (review finding R24).
-- Vt recovery times the design on its own extraction, which read up to
-  10.7 ps above sign-off at one endpoint of variant b, so each variant's
-  guard is measured on its layout (8 ps in a, 12 ps in b, run
-  vt-floor-r13). A changed layout needs the measurement again, and it needs
-  a sign-off run before and after the stage. The cause of the difference
-  was not traced. The ECO swaps no cell, so it does not touch the floor.
+- Variants a and b's Vt recovery times the design on the router's own
+  extraction, which read up to 10.7 ps above sign-off at one endpoint of
+  variant b, so each variant's guard is measured on its layout (8 ps in a,
+  12 ps in b, run vt-floor-r13). Derivative C found the cause: the router's
+  extraction differs from sign-off's, and port delays were placed at clock
+  arrivals timed before the parasitics were read (run agreement-c). The fix
+  applies to variant c alone, since a and b keep their release layouts.
+- In derivative C the router's timer still reads some multi-input cells
+  slower than sign-off's on the same parasitics, by up to 24 ps at an
+  endpoint (99 endpoints over 3 ps, all on the slow side). It costs leakage
+  recovery on those paths and no timing; OpenROAD timing the whole Vt stage
+  was too slow to stand in (run agreement-c).
+- Derivative C used only the Vt mix and repair of the plan's levers: the
+  `out_ready` loads, useful skew and the floorplan were not changed, since
+  no path asked for them. Its faster cells took 1,816 hold buffers after
+  global route, against variant b's 1,083.
 - The DRC deck checks a sample of the die's windows on each run. Seeds 1
   to 3 left 231 of variant a's 405 windows and 133 of variant b's 238
   undrawn (run drc-r13). An ECO is held to every window that its new
@@ -257,6 +308,70 @@ Open:
   0.36, since 23 taps give only 59.6 dB at 0.36 (review finding R14).
 - The hand-off GDS holds the macros as empty cells, because the kit has no
   layout for them.
+
+## Release 1.5, commit e09b32b
+
+One `make signoff` for each variant on a clean clone of commit e09b32b,
+beside the specification's folder, with an empty build folder and an empty
+HOME, side by side (runs release-a6, release-b5 and release-c1, lines in
+`runs/release-a6.txt`, `runs/release-b5.txt` and `runs/release-c1.txt`).
+
+Derivative C:
+
+```
+SIGNOFF PASS pingtung_ddc-c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  base-b                   PASS   eco: PASS, build/b/backend/vt.def is the base of eco/single (sha256 190c8cc88bad1ef0fa0eb8a5d9f13368
+  build                    PASS   merge_gds: wrote build/c/backend/pingtung_ddc.gds
+  handoff                  PASS   handoff: PASS, 9 files in build/c/handoff
+  signoff run              PASS   SIGNOFF PASS pingtung_ddc-c: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  clock-report-final       PASS   clock_report: PASS
+  utilization              PASS   utilization: PASS, 55.22% within 50% to 56%
+  utilization-final        PASS   utilization: PASS, 57.03% within 0% to 100%
+  vt-mix                   PASS   vt_mix: PASS, SLVT 3.3%, RVT 87.9% of 49201 cells
+  leakage                  PASS   leakage: PASS, 0.0257 mW
+  scan-shift-sim           PASS   scan_shift_sim: PASS, 1024 bits through 8 chains
+  check-spares             PASS   check_spares: PASS, 649 spares intact and 0 taken in build/c/backend/vt.def
+  reset-x                  PASS   reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
+signoff: SIGNED OFF, every step passed
+```
+
+Its final DEF is run c-6's byte for byte (sha256 `890456d4...`), and its
+record check passed against `runs/signoff.csv`.
+
+Variant b, its base and then the ECO `single`, both byte for byte
+release 1.4's (base sha256 `190c8cc8...`, ECO `e4c696bd...`):
+
+```
+SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  (build, sign-off and the eight checks of the base, eco-base, eco-build, handoff, the ECO's sign-off and
+  its seven checks: each PASS, as in release 1.4; check-spares now reads 638 spares intact and 11 taken)
+  eco-drc: seeds 1 to 4 PASS, four side by side on two threads each, the same 8 windows undrawn as
+  in release-b4 at that seed; the step was still running when this was written (runs/release-b5.rst)
+```
+
+Variant a:
+
+```
+SIGNOFF OPEN pingtung_ddc-a (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+  final-def                PASS   held: PASS, each file matches flow/release.sha256
+  utilization              FAIL   utilization: FAIL, 30.57% outside 50% to 56%
+  (the other ten steps PASS)
+signoff: NOT SIGNED OFF, 2 of 12 steps did not pass
+```
+
+Its final layout is release 1.2's, byte for byte.
+
+Pending (`signoff/pending`), unchanged from release 1.4:
+
+| Key | Figure | Cause |
+|---|---|---|
+| `pingtung_ddc-a:goals:die_area_um2` | 39,214 um2 against at most 22,800 | variant a's 84 um coefficient macro must stand upright (runs pin-access, route-3 to route-5) |
+| `utilization-a` (the project's check) | 30.6% placed against 53% | the same |
+| `eco-drc-b` (the project's check) | 16 of the ECO's 18 crossed windows drawn, each with no marker | tool: the deck's draw cannot be pointed at a window, and reaches windows over the black-box macros rarely or never; the router's checker stands in (runs eco-single, release-b4) |
+
+Derivative C has no pending row. The project holds no `tb/pending`, which
+the sign-off command reads as an empty list.
 
 ## Release 1.4, commit cee02ab
 
@@ -316,18 +431,7 @@ signoff: NOT SIGNED OFF, 2 of 11 steps did not pass
 
 Its final layout is release 1.2's, byte for byte.
 
-Pending (`signoff/pending`):
-
-| Key | Figure | Cause |
-|---|---|---|
-| `pingtung_ddc-a:goals:die_area_um2` | 39,214 um2 against at most 22,800 | variant a's 84 um coefficient macro must stand upright (runs pin-access, route-3 to route-5) |
-| `utilization-a` (the project's check) | 30.6% placed against 53% | the same |
-| `eco-drc-b` (the project's check) | 15 of the ECO's 18 crossed windows drawn, each with no marker | tool: the deck's draw cannot be pointed at a window, and reaches windows over the black-box macros and the corner c0r0 rarely or never; the router's checker stands in (run eco-single) |
-
-Variant b's base and its ECO have no row in the sign-off command's keys. The project holds no
-`tb/pending`, which the sign-off command reads as an empty list: no bench
-item is listed, a narrower list than the lock's single row `*` (review
-R46).
+Its pending rows were those of release 1.5 above.
 
 ## Earlier releases
 
