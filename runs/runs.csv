@@ -59,3 +59,4 @@ agreement-c,2ce3bb8,Vt recovery (flow against sign-off timing),17.3,0,7.7,,,,,"r
 drc-c,2ce3bb8,sign-off drc at seeds 1 to 3,,,,,0,,,"C: 0 markers judged at each seed, 104 of 238 windows together"
 release-c1,e09b32b,sign-off (whole),17.3,0,7.7,0,0,7493.9,55.2,"release 1.5, derivative C, clean clone: SIGNOFF PASS 30, every project step passed; final DEF = run c-6's"
 release-a6,e09b32b,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.5, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
+release-b5,e09b32b,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.5, variant b, clean clone: base SIGNOFF PASS 29, ECO SIGNOFF PASS 30, DEFs = release 1.4's; every step passed but eco-drc: 32 seeds each PASS, c3r3 and c3r4 never drawn"

@@ -346,9 +346,13 @@ SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt
 SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
   (build, sign-off and the eight checks of the base, eco-base, eco-build, handoff, the ECO's sign-off and
   its seven checks: each PASS, as in release 1.4; check-spares now reads 638 spares intact and 11 taken)
-  eco-drc: seeds 1 to 4 PASS, four side by side on two threads each, the same 8 windows undrawn as
-  in release-b4 at that seed; the step was still running when this was written (runs/release-b5.rst)
+  eco-drc                  FAIL   eco_drc: FAIL, windows still undrawn after 32 seeds
+signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
 ```
+
+Every one of the 32 seeds passed with no marker judged, four side by side on
+two threads each; c0r0 was drawn at seed 26, and c3r3 and c3r4, over the
+record macro, at none, as in release-b4 (`runs/release-b5.rst`).
 
 Variant a:
 
