@@ -46,17 +46,17 @@ Causes
    ``out_ready`` endpoints then read up to 7.5 ps high, the only large
    differences on the fast side. Reading the parasitics before the
    constraints, as the sign-off command does, left 1.9 ps there.
-3. The router's timer. With the same SPEF, libraries and constraints,
-   laypnr reads some multi-input cells slower than OpenSTA does: OA33x2 from
-   A3 at an 87 ps input slew and 1.1 fF takes 99.9 ps in laypnr and 85.1 ps in
-   OpenSTA, whose figure is the library's slowest conditional arc (81.0 ps)
-   with the 5% derate. ``set_delay_calculator``, ``sta_cond_default_arcs_only``
-   and ``set_signoff_aim`` did not change laypnr's reading. Every remaining
-   difference over 3 ps comes from this and lies on the slow side, so it
-   costs recovery on those paths but never a miss. It stays in the flow:
-   openroad timing the whole stage took about 2.5 s for each incremental
+3. The router's timer. With the same SPEF, libraries and constraints, the
+   router reads some multi-input cells slower than OpenSTA does: OA33x2 from
+   A3 at an 87 ps input slew and 1.1 fF takes 99.9 ps in the router and 85.1 ps
+   in OpenSTA, whose figure is the library's slowest conditional arc (81.0 ps)
+   with the 5% derate. None of the router's delay-calculation settings changed
+   its reading (tools/logs/agreement-c.txt holds the path from both timers).
+   Every remaining difference over 3 ps comes from this and lies on the slow
+   side, so it costs recovery on those paths but never a miss. It stays in the
+   flow: openroad timing the whole stage took about 2.5 s for each incremental
    update, and 708 of the stage's batches in 30 minutes, against 10,727
-   batches in 5 minutes in laypnr.
+   batches in 5 minutes in the router.
 
 Fix
 ---
