@@ -15,7 +15,7 @@ TOP := pingtung_ddc
 # single-shot patches applied, and has its own constraints, settings and sign-off configuration.
 VARIANT ?= a
 VARIANT_BUILD := build/$(VARIANT)
-SOURCE_PATCHES_c = $(sort $(wildcard eco/single/*.patch))
+SOURCE_PATCHES_c = $(sort $(wildcard eco/single/*.patch)) $(sort $(wildcard patches/c/*.patch))
 SOURCE_PATCHES := $(SOURCE_PATCHES_$(VARIANT))
 SOURCE_DIR := $(if $(SOURCE_PATCHES),$(VARIANT_BUILD)/source,.)
 SOURCE_COPIED := rtl tb tests designs constraints
