@@ -32,18 +32,30 @@ set_wire_rc -clock -layer M5
 
 # Take the macros' clock pins off the tree
 # The tree builder otherwise drives them from a macro tree of their own,
-# which clocks them ahead of the registers that talk to them.
+# which clocks them ahead of the registers that talk to them. Where a clock
+# gate drives the pin, the gate's clock input comes off the tree instead.
 set macro_clock_pins {}
+set macro_clock_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
     if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
     set net [get_nets -of_objects $pin]
-    lappend macro_clock_pins [list [get_full_name $pin] [get_full_name $net]]
-    disconnect_pin [get_full_name $net] $pin
+    set gate ""
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] == 1 && [string match $macro_clock_gate_cells [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set gate [get_full_name [get_cells -of_objects $driver]]
+      set gate_clock [get_pins $gate/CLK]
+      set net [get_nets -of_objects $gate_clock]
+      disconnect_pin [get_full_name $net] $gate_clock
+      incr macro_clock_gates
+    } else {
+      disconnect_pin [get_full_name $net] $pin
+    }
+    lappend macro_clock_pins [list [get_full_name $pin] [get_full_name $net] $gate]
   }
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree, $macro_clock_gates of them behind a clock gate"
 
 # Build the tree
 hold_spare_flops 0
@@ -83,10 +95,12 @@ proc tree_below {net} {
 # The pin gets a buffer of its own beside it, fed from the net that drives the
 # parent of the nearest leaf buffer. That one buffer stands in for two levels
 # of the tree, which makes up for the longer wire and the macro's 25 fF clock
-# pin, so the macro arrives with the registers around it.
+# pin, so the macro arrives with the registers around it. A clock gate goes
+# beside the pin ahead of that buffer, fed from one level higher to pay for
+# its own delay.
 set index 0
 foreach entry $macro_clock_pins {
-  lassign $entry pin_name net_name
+  lassign $entry pin_name net_name gate
   lassign [tree_below $net_name] buffers leaves
   set pin [get_pins $pin_name]
   set box [[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm [get_property $pin lib_pin_name]] getBBox]
@@ -104,25 +118,30 @@ foreach entry $macro_clock_pins {
       set nearest $buffer
     }
   }
+  set sink [expr {$gate eq "" ? $pin : [get_pins $gate/CLK]}]
   if {$nearest eq ""} {
-    connect_pin $net_name $pin
-    puts "cts: $pin_name has no leaf buffer below $net_name and goes back on that net"
+    connect_pin $net_name $sink
+    puts "cts: [get_full_name $sink] has no leaf buffer below $net_name and goes back on that net"
     continue
   }
   set feed [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $nearest] -filter "direction==input"]]]
-  for {set level 2} {$level <= $macro_clock_levels} {incr level} {
+  set levels [expr {$gate eq "" ? $macro_clock_levels : $macro_clock_levels + 1}]
+  for {set level 2} {$level <= $levels} {incr level} {
     set feed_driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets $feed] -filter "direction==output"]]
     if {[llength $feed_driver] != 1 || [get_full_name $feed_driver] ni $buffers} break
     set feed [get_full_name [get_nets -of_objects [get_pins -of_objects $feed_driver -filter "direction==input"]]]
   }
-  connect_pin $feed $pin
+  connect_pin $feed $sink
+  if {$gate ne ""} {
+    [$block findInst $gate] setLocation $pin_x $pin_y
+  }
   insert_buffer \
     -buffer_cell [get_property [get_cells $nearest] ref_name] \
     -load_pins [list $pin] \
     -location [list [expr {double($pin_x) / $units}] [expr {double($pin_y) / $units}]] \
     -buffer_name clock_macro_buffer_$index \
     -net_name clock_macro_net_$index
-  puts "cts: $pin_name hung near $nearest, fed from $feed"
+  puts "cts: $pin_name hung near $nearest, fed from $feed[expr {$gate eq "" ? "" : " through $gate"}]"
   incr index
 }
 

@@ -96,6 +96,8 @@ set pin_groups [list \
 # Clock tree: the buffer at each macro clock pin stands in for this many levels of the tree above the leaf
 set macro_clock_levels [expr {$variant eq "a" ? 2 : 3}]
 if {[info exists ::env(FLOW_MACRO_CLOCK_LEVELS)]} { set macro_clock_levels $::env(FLOW_MACRO_CLOCK_LEVELS) }
+# A macro clock pin whose driver matches this is behind a clock gate, which then hangs one level higher
+set macro_clock_gate_cells ICGx*
 
 # Routing
 # The detailed router keeps off M1 too: its patches on cell pins there left V0 narrower than M1.

@@ -153,13 +153,42 @@ foreach clock [all_clocks] {
       note [format "clock_report: %s %s farthest port register %s at %+.1f ps" $name $corner $register $offset]
     }
 
-    # Show the macro clock pins against the same mean
+    # Show each macro clock pin against the same mean, against the registers
+    # that drive its inputs or take its outputs, and its slew
     foreach inst [$block getInsts] {
       if {![[$inst getMaster] isBlock]} continue
+      set inputs {}
+      set outputs {}
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin is_clock]} continue
+        if {[get_property $pin direction] eq "input"} { lappend inputs $pin } else { lappend outputs $pin }
+      }
+      set neighbours {}
+      if {[llength $inputs]} {
+        foreach start [get_fanin -to $inputs -startpoints_only] {
+          set register [get_full_name [get_cells -of_objects $start]]
+          if {[dict exists $times $register]} { dict set neighbours $register [dict get $times $register] }
+        }
+      }
+      if {[llength $outputs]} {
+        foreach end [get_fanout -from $outputs -endpoints_only] {
+          set register [get_full_name [get_cells -of_objects $end]]
+          if {[dict exists $times $register]} { dict set neighbours $register [dict get $times $register] }
+        }
+      }
       foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
         if {![get_property $pin is_clock] || [get_property $pin direction] ne "input"} continue
         set time [arrival $pin $name $corner]
-        if {$time ne ""} { note [format "clock_report: %s %s macro pin %s at %+.1f ps" $name $corner [get_full_name $pin] [expr {$time - $mean}]] }
+        if {$time eq ""} continue
+        set line [format "clock_report: %s %s macro pin %s at %+.1f ps" $name $corner [get_full_name $pin] [expr {$time - $mean}]]
+        if {[dict size $neighbours]} {
+          set around [dict values $neighbours]
+          set around_mean [expr {[tcl::mathop::+ {*}$around] / [llength $around]}]
+          append line [format ", %+.1f ps from its %d registers (%+.1f to %+.1f)" [expr {$time - $around_mean}] [llength $around] \
+            [expr {$time - [tcl::mathfunc::max {*}$around]}] [expr {$time - [tcl::mathfunc::min {*}$around]}]]
+        }
+        append line [format ", worst slew %.1f ps" [get_property $pin slew_max]]
+        note $line
       }
     }
   }
