@@ -375,7 +375,8 @@ reset-x:
 # Variant a's final DEF must stay release 1.2's (final-def). Derivative C's [frozen] table reads variant b's
 # base, so that base is built and held to release 1.4's before C's own build (base-b).
 SIGNOFF_STAGES ?= place cts groute route eco vt gds
-SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x
+SIGNOFF_CHECKS_c = power-budget
+SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x $(SIGNOFF_CHECKS_$(VARIANT))
 ECO_SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim check-spares reset-x eco-drc
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS ?= $(VARIANT_BUILD)/signoff_logs
@@ -387,6 +388,17 @@ FINAL_HELD_VARIANTS = a
 FINAL_HELD := $(filter $(VARIANT),$(FINAL_HELD_VARIANTS))
 FROZEN_BASE_c := b
 FROZEN_BASE := $(FROZEN_BASE_$(VARIANT))
+
+# Derivative C's power: the sign-off figure of the workload run, and each macro instance against the power that
+# its clock edges in that run give
+POWER_RESULT = build/signoff/$(TOP)-$(VARIANT)
+POWER_EXPECTED = signoff/$(TOP)-$(VARIANT).power.tsv
+POWER_LIMIT_MW = 72
+
+.PHONY: power-budget
+power-budget:
+	python3 scripts/check_power.py --report $(POWER_RESULT)/report.json --instances $(POWER_RESULT)/power/instances.tsv \
+	  --expected $(POWER_EXPECTED) --max-mw $(POWER_LIMIT_MW)
 
 # Call make by MAKE_COMMAND, so that make -n prints this recipe and runs none of it
 SIGNOFF_MAKE = $(MAKE_COMMAND) --no-print-directory
