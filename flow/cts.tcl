@@ -145,6 +145,43 @@ foreach entry $macro_clock_pins {
   incr index
 }
 
+# Resize the leaf buffers where the settings name a cell
+# The macros' own buffers keep the tree's cell.
+if {$clock_leaf_buffer ne ""} {
+  set leaf_master [[ord::get_db] findMaster $clock_leaf_buffer]
+  if {$leaf_master eq "NULL"} { error "cts: no cell $clock_leaf_buffer" }
+  set resized 0
+  set pending [list [get_full_name [get_nets -of_objects [get_ports clk]]]]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach pin [get_pins -quiet -of_objects [get_nets $current] -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      set output [get_pins -quiet -of_objects $cell -filter "direction==output"]
+      if {[llength $output] != 1} continue
+      set output_net [get_nets -quiet -of_objects $output]
+      if {$output_net eq ""} continue
+      if {[get_property [lindex [get_lib_cells -of_objects $cell] 0] is_buffer]} {
+        lappend pending [get_full_name $output_net]
+        set flops 0
+        foreach load [get_pins -quiet -of_objects $output_net -filter "direction==input"] {
+          if {![get_property $load is_register_clock]} continue
+          set load_cell [get_cells -of_objects $load]
+          if {[[[$block findInst [get_full_name $load_cell]] getMaster] isBlock]} continue
+          if {[string match $macro_clock_gate_cells [get_property $load_cell ref_name]]} continue
+          incr flops
+        }
+        if {$flops} {
+          [$block findInst [get_full_name $cell]] swapMaster $leaf_master
+          incr resized
+        }
+      } elseif {[string match $macro_clock_gate_cells [get_property $cell ref_name]] && [get_property $pin is_clock]} {
+        lappend pending [get_full_name $output_net]
+      }
+    }
+  }
+  puts "cts: $resized leaf buffers of clk, behind clock gates too, now $clock_leaf_buffer"
+}
+
 # Space the trunk nets
 # Double spacing halves the trunk's coupling, so switching signals beside it
 # cannot move the edge at the port registers. Leaf nets keep the default rule

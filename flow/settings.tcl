@@ -98,6 +98,8 @@ set macro_clock_levels [expr {$variant eq "a" ? 2 : 3}]
 if {[info exists ::env(FLOW_MACRO_CLOCK_LEVELS)]} { set macro_clock_levels $::env(FLOW_MACRO_CLOCK_LEVELS) }
 # A macro clock pin whose driver matches this is behind a clock gate, which then hangs one level higher
 set macro_clock_gate_cells ICGx*
+# Leaf buffers of the clock tree become this cell once the tree is built ("" keeps the tree builder's)
+set clock_leaf_buffer ""
 
 # Routing
 # The detailed router keeps off M1 too: its patches on cell pins there left V0 narrower than M1.

@@ -8,6 +8,11 @@ set core_rows 232
 set column_edges {control 73.494 zoom 254.826}
 
 
+# Clock tree
+# A leaf drives about a dozen flops within 20 um, which a BUFx4f drives at a third of the BUFx12f's internal energy
+set clock_leaf_buffer BUFx4f_ASAP7_75t_L
+
+
 # Placement
 # LVT costs no area, so the cells of every path within a tenth of the period of the clock go to LVT before repair
 set vt_lift_slack 80.0
