@@ -129,6 +129,12 @@ set vt_lift_slack 0
 # Setup slack that repair aims for, in placement and after the tree and global route
 set setup_repair_margin 0
 
+# Vt recovery: try the registers ahead of other cells, and try the SLVT cells that stay with this flavor's twin
+# ("" for none)
+set vt_registers_first 0
+set vt_second_flavor ""
+set register_masters {^(SDF|DFF|DHL|DLL)}
+
 # Spare cells: on in variants b and c, which take late changes in metal alone. Variant a keeps release 1.0's netlist.
 set spare_cells [expr {$variant ne "a"}]
 set spare_pitch 21.0

@@ -33,3 +33,7 @@ set marker_reaches {0 1.5 3.0}
 # The stage times on sign-off's extraction, read ahead of the constraints. Its timer then read setup at most
 # 1.9 ps above sign-off's at any endpoint of C's layout (run agreement-c), so it holds 3 ps over the 2% floor.
 set vt_guard 3.0
+# A register's clock pin switches every cycle, so registers go back to RVT first, and SLVT cells that can't
+# reach RVT try LVT
+set vt_registers_first 1
+set vt_second_flavor L

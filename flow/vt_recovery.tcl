@@ -200,8 +200,18 @@ puts "vt: [llength $candidates] LVT and SLVT cells to try; left out:\
   [dict get $left_out clock] that drive a clock net, [dict get $left_out dont_touch] dont_touch,\
   [dict get $left_out no_twin] without an RVT twin"
 
-# Take the candidates from the most setup slack down
+# Take the candidates from the most setup slack down, the registers ahead of the rest where the settings ask
+# A register's clock pin switches every cycle, so its flavor weighs most in the power.
 set queue [lmap entry [lsort -real -decreasing -index 0 $candidates] {lrange $entry 1 end}]
+if {$vt_registers_first} {
+  set registers {}
+  set others {}
+  foreach entry $queue {
+    if {[regexp $register_masters [[lindex $entry 2] getName]]} { lappend registers $entry } else { lappend others $entry }
+  }
+  set queue [concat $registers $others]
+  puts "vt: [llength $registers] registers tried ahead of [llength $others] other cells"
+}
 
 # Keep the layout as it stands, to compare with the result
 set unswapped_def ${output}_unswapped.def
@@ -210,70 +220,91 @@ write_def $unswapped_def
 # Swap in batches, and undo a batch that breaks a floor
 # An undone batch is tried again in parts: first the cells that no failing path passes, then those
 # that one does, one by one where they are few. A single cell that fails is given up.
-set batch_size 512
-set batch_limit 4096
-set batch_count 0
-set swapped 0
-set given_up 0
-set pending {}
-while {[llength $pending] || [llength $queue]} {
-  if {[llength $pending]} {
-    set pending [lassign $pending batch]
-  } else {
-    set batch [lrange $queue 0 [expr {$batch_size - 1}]]
-    set queue [lrange $queue $batch_size end]
-  }
-  incr batch_count
-
-  foreach entry $batch {
-    lassign $entry cell inst master twin
-    $inst swapMaster $twin
-  }
-  set figures [slack_figures]
-  set slow_setup [lindex [dict get $figures slow] 0]
-  set fast_hold [lindex [dict get $figures fast] 2]
-  if {[timing_holds]} {
-    incr swapped [llength $batch]
-    puts [format "  batch %d: %d cells swapped, %d in all, slow setup %.1f ps, fast hold %.1f ps, %d s" \
-      $batch_count [llength $batch] $swapped $slow_setup $fast_hold [expr {[clock seconds] - $start}]]
-    set batch_size [expr {min($batch_limit, 2 * $batch_size)}]
-    continue
-  }
-
-  # Split the undone batch by the slack that its cells see with the swap in place
-  set failing {}
-  set passing {}
-  foreach entry $batch {
-    lassign [cell_slack [lindex $entry 0]] setup hold
-    if {$setup < $endpoint_floor || $hold < $hold_floor} {
-      lappend failing $entry
+proc swap_in_batches {queue} {
+  global start endpoint_floor hold_floor
+  set batch_size 512
+  set batch_limit 4096
+  set batch_count 0
+  set swapped 0
+  set given_up 0
+  set pending {}
+  while {[llength $pending] || [llength $queue]} {
+    if {[llength $pending]} {
+      set pending [lassign $pending batch]
     } else {
-      lappend passing $entry
+      set batch [lrange $queue 0 [expr {$batch_size - 1}]]
+      set queue [lrange $queue $batch_size end]
     }
+    incr batch_count
+
+    foreach entry $batch {
+      lassign $entry cell inst master twin
+      $inst swapMaster $twin
+    }
+    set figures [slack_figures]
+    set slow_setup [lindex [dict get $figures slow] 0]
+    set fast_hold [lindex [dict get $figures fast] 2]
+    if {[timing_holds]} {
+      incr swapped [llength $batch]
+      puts [format "  batch %d: %d cells swapped, %d in all, slow setup %.1f ps, fast hold %.1f ps, %d s" \
+        $batch_count [llength $batch] $swapped $slow_setup $fast_hold [expr {[clock seconds] - $start}]]
+      set batch_size [expr {min($batch_limit, 2 * $batch_size)}]
+      continue
+    }
+
+    # Split the undone batch by the slack that its cells see with the swap in place
+    set failing {}
+    set passing {}
+    foreach entry $batch {
+      lassign [cell_slack [lindex $entry 0]] setup hold
+      if {$setup < $endpoint_floor || $hold < $hold_floor} {
+        lappend failing $entry
+      } else {
+        lappend passing $entry
+      }
+    }
+    foreach entry $batch {
+      lassign $entry cell inst master twin
+      $inst swapMaster $master
+    }
+    puts [format "  batch %d: %d cells undone, slow setup %.1f ps, fast hold %.1f ps, %d on failing paths" \
+      $batch_count [llength $batch] $slow_setup $fast_hold [llength $failing]]
+    if {[llength $batch] == 1} {
+      incr given_up
+      continue
+    }
+    if {![llength $failing] || ![llength $passing]} {
+      set half [expr {[llength $batch] / 2}]
+      set passing [lrange $batch 0 [expr {$half - 1}]]
+      set failing [lrange $batch $half end]
+    }
+    if {[llength $failing] <= 8} {
+      set pending [concat [list $passing] [lmap entry $failing {list $entry}] $pending]
+    } else {
+      set pending [concat [list $passing $failing] $pending]
+    }
+    set batch_size [expr {max(64, $batch_size / 4)}]
   }
-  foreach entry $batch {
-    lassign $entry cell inst master twin
-    $inst swapMaster $master
-  }
-  puts [format "  batch %d: %d cells undone, slow setup %.1f ps, fast hold %.1f ps, %d on failing paths" \
-    $batch_count [llength $batch] $slow_setup $fast_hold [llength $failing]]
-  if {[llength $batch] == 1} {
-    incr given_up
-    continue
-  }
-  if {![llength $failing] || ![llength $passing]} {
-    set half [expr {[llength $batch] / 2}]
-    set passing [lrange $batch 0 [expr {$half - 1}]]
-    set failing [lrange $batch $half end]
-  }
-  if {[llength $failing] <= 8} {
-    set pending [concat [list $passing] [lmap entry $failing {list $entry}] $pending]
-  } else {
-    set pending [concat [list $passing $failing] $pending]
-  }
-  set batch_size [expr {max(64, $batch_size / 4)}]
+  return [list $swapped $given_up $batch_count]
 }
+lassign [swap_in_batches $queue] swapped given_up batch_count
 puts "vt: $swapped cells swapped to RVT in $batch_count batches, $given_up given up"
+
+# Try the SLVT cells that stay once more with the LVT twin, where the settings ask
+if {$vt_second_flavor ne ""} {
+  set second {}
+  foreach entry $candidates {
+    lassign $entry slack cell inst master twin
+    if {[$inst getMaster] ne $master || ![regexp {^(.+)_ASAP7_75t_SL$} [$master getName] -> base]} continue
+    set lower [$db findMaster ${base}_ASAP7_75t_$vt_second_flavor]
+    if {$lower eq "NULL" || [$lower getWidth] != [$master getWidth] || [$lower getHeight] != [$master getHeight]} continue
+    lappend second [list [lindex [cell_slack $cell] 0] $cell $inst $master $lower]
+  }
+  set queue [lmap entry [lsort -real -decreasing -index 0 $second] {lrange $entry 1 end}]
+  lassign [swap_in_batches $queue] second_swapped second_given_up second_batches
+  puts "vt: $second_swapped SLVT cells swapped to $vt_second_flavor in $second_batches batches, $second_given_up given up"
+  incr swapped $second_swapped
+}
 
 # Time the result afresh, and stop if a floor is broken
 load_parasitics
