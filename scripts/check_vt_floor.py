@@ -6,13 +6,13 @@ import sys
 from def_reader import read_table
 
 
-# Read the worst setup slack of each endpoint, in ps, from a sign-off timing table
+# Read the worst setup slack of each endpoint, output ports included, in ps, from a sign-off timing table
 def setup_slacks(path):
     slacks = {}
     with open(path) as handle:
         for line in handle:
             fields = line.rstrip("\n").split("\t")
-            if fields[:3] != ["slack", "max", "setup"]:
+            if fields[:2] != ["slack", "max"] or fields[2] not in ("setup", "output setup"):
                 continue
             if len(fields) < 6:
                 raise ValueError(f"{path}: unreadable slack line: {line.strip()}")

@@ -15,6 +15,19 @@ foreach {tag vt} $vt_flavors {
 foreach macro $macro_masters { read_liberty $platform/lib/NLDM/$macro.lib }
 read_db $::env(STAGE_INPUT)
 
+# Every standard cell needs its Liberty cell, or report_power would count it at no leakage
+set unread {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} continue
+  if {[get_lib_cells -quiet [$master getName]] eq ""} { dict incr unread [$master getName] }
+}
+if {[dict size $unread]} {
+  puts "leakage: FAIL, [tcl::mathop::+ {*}[dict values $unread]] cells of [dict size $unread] masters have no Liberty cell,\
+    such as [lindex [dict keys $unread] 0]"
+  exit 1
+}
+
 # Sum the leakage of every group but the macros and pads
 with_output_to_variable text { report_power -digits 6 }
 set found {}
