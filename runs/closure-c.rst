@@ -149,8 +149,15 @@ the ``out_ready`` paths keep +19.1 ps and the register groups +18.7 to
 +25.6 ps, the ports +72.8 ps (``scripts/path_groups.tcl``). The faster cells
 took 733 more hold buffers than variant b's, most on functional paths and at
 the macro inputs (``make VARIANT=c hold-classes-groute``). Leakage at TT
-ended below variant b's, because the lift went to LVT only on the paths
-within 80 ps of the clock and Vt recovery took 18,491 of them back to RVT.
+ended below variant b's (0.0257 against 0.0333 mW) because of variant b's
+registers, not C's logic (run leakage-bc, correcting this record's first
+explanation, which put it down to where the lift went). Both layouts keep
+about 1,600 SLVT cells, but 365 of b's are scan flops that b's placement
+repair took to SLVT, and they hold 15.5 uW, 47% of b's figure; C lifted its
+registers to LVT ahead of repair, and 60 SLVT registers (1.8 uW) remain.
+Every other group reads 4.1 uW higher in C. The figures are the timer's
+state-dependent leakage, which counts combinational cells at about half
+their Liberty leakage; on the Liberty mean C is 0.0432 mW and b 0.0499 mW.
 
 Of the plan's levers, only the Vt mix and repair were used: the ``out_ready``
 loads, useful skew and the floorplan were not changed, since no path asked
