@@ -175,9 +175,9 @@ def group_of(name, cell, drivers):
         return "fill and taps"
     if is_macro(cell):
         return "macros"
+    if cell.startswith("ICG"):
+        return "clock gates"
     if name in drivers:
-        if cell.startswith("ICG"):
-            return "clock gates"
         if name.startswith("clock_macro_buffer"):
             return "macro clock buffers"
         return "clock tree buffers"
