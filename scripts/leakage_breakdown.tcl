@@ -9,13 +9,8 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 # LEAKAGE_FLAVORS narrows the flavors read, to show what the figure does with a library missing
 set flavors $vt_flavors
 if {[info exists ::env(LEAKAGE_FLAVORS)]} { set flavors $::env(LEAKAGE_FLAVORS) }
-foreach {tag vt} $flavors {
-  foreach file [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-    AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
-  }
-}
-foreach macro $macro_masters { read_liberty $platform/lib/NLDM/$macro.lib }
+source [file join [file dirname [info script]] tt_libraries.tcl]
+read_tt_libraries $flavors
 read_db $::env(STAGE_INPUT)
 puts "leakage_breakdown: $::env(STAGE_INPUT)"
 

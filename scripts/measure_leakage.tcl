@@ -6,13 +6,8 @@ if {![info exists ::env(STAGE_INPUT)] || ![file readable $::env(STAGE_INPUT)]} {
   exit 1
 }
 source [file join [file dirname [info script]] .. flow settings.tcl]
-foreach {tag vt} $vt_flavors {
-  foreach file [list INVBUF_${vt}_TT_nldm_220122.lib.gz SIMPLE_${vt}_TT_nldm_211120.lib.gz \
-    AO_${vt}_TT_nldm_211120.lib.gz OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$file
-  }
-}
-foreach macro $macro_masters { read_liberty $platform/lib/NLDM/$macro.lib }
+source [file join [file dirname [info script]] tt_libraries.tcl]
+read_tt_libraries $vt_flavors
 read_db $::env(STAGE_INPUT)
 
 # Every standard cell needs its Liberty cell, or report_power would count it at no leakage
