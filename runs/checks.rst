@@ -345,3 +345,36 @@ mutant check is where they are seen to fail.
      - derivative C's routed layout timed on the router's own extraction
        (run agreement-c)
      - "agreement: FAIL, 1603 endpoints differ by more than 3.0 ps"
+   * - Macro clock gate assertions in C's memory wrappers (R59, R63)
+     - a copy of C's sources with the banks' write gate enable tied high;
+       one with the upper record macro's gate enable tied low (run
+       gate-faults)
+     - "Assertion failed in ... u_bank.write_clock_edges" in all 12 bench
+       runs; "... u_memory.macro_high_edges" in 9 of 12, the three others
+       never reaching the upper record half
+   * - ``scripts/check_power.py`` (C's ``power-budget`` step)
+     - release 1.5's result; a copy matching the expectation with one
+       coefficient macro raised by 0.7 mW; copies with a macro row, a table
+       row or workload_ns removed, or a row made unreadable (run power-c)
+     - "power: FAIL, 95.68 mW (at most 72.0), 0 of 9 macro instances within
+       their expected power"; "8 of 9", the total passing; each of the
+       others fails with its own line
+   * - ``scripts/macro_accesses.py``, the cross-check with sign-off's
+       activity
+     - release 1.5's activity with the lower record macro's ``ce_in`` duty
+       raised from 0.0554 to 0.0654
+     - "macro_accesses: FAIL, 1 counts disagree with the activity", exit 1
+   * - ``scripts/measure_leakage.tcl``, cells without Liberty
+     - the SLVT libraries left out, on run g3's final layout
+     - "leakage: FAIL, 1569 cells of 50 masters have no Liberty cell, such
+       as INVx1_ASAP7_75t_SL"
+   * - ``scripts/leakage_breakdown.tcl``, ``leakage_compare.py``
+     - the SLVT libraries left out; no database; C's table against B's
+       sign-off table (run leakage-bc)
+     - each fails with its own line
+   * - ``scripts/check_vt_floor.py``, output ports read
+     - run g3's final layout with ``--floor 19.1``; with ``--guard 0.2``
+       (run agreement-c16)
+     - "8 endpoints under their floor"; "the stage reads more than its
+       guard of 0.2 ps above sign-off"; on run g4, a copy of the table with
+       ``trig_out`` at 10 ps fails on that port

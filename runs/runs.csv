@@ -60,3 +60,12 @@ drc-c,2ce3bb8,sign-off drc at seeds 1 to 3,,,,,0,,,"C: 0 markers judged at each 
 release-c1,e09b32b,sign-off (whole),17.3,0,7.7,0,0,7493.9,55.2,"release 1.5, derivative C, clean clone: SIGNOFF PASS 30, every project step passed; final DEF = run c-6's"
 release-a6,e09b32b,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.5, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
 release-b5,e09b32b,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.5, variant b, clean clone: base SIGNOFF PASS 29, ECO SIGNOFF PASS 30, DEFs = release 1.4's; every step passed but eco-drc: 32 seeds each PASS, c3r3 and c3r4 never drawn"
+power-c,e09b32b,sign-off power taken apart (release 1.5's layout),17.3,0,7.7,,,7493.9,,"C before the gates: 95.68 mW, macros 48.31 + 16.71 fixed, clock pins 47.07; access counts from the workload run; expected 65.05 mW gated; power step fails on it"
+leakage-bc,e09b32b,leakage by flavor and group (release 1.5's layouts),,,,,,,,"C 0.0257 against B 0.0333 mW: B's 365 SLVT scan flops hold 15.5 uW; the timer reads logic at about half its Liberty leakage"
+gate-faults,0f38ffe,bench on C's sources with one gate enable tied,,,,,,,,"banks' write gate tied high: 12 of 12 runs fail on write_clock_edges; upper record gate tied low: 9 of 12 fail on macro_high_edges"
+g1,1f723f3,sign-off (whole),19.0,0,9.1,0,0,,,"macro clocks gated, gate-buffer-pin one level higher: 64.76 mW, every macro within 0.005 mW; hold buffers after global route 1289 (macro 115); drc and lvs read a stale GDS"
+g3,9111943,sign-off (whole),19.0,0,5.4,0,0,7340.8,,"g1 with BUFx6f leaf buffers and registers first in Vt recovery: 63.07 mW; hold buffers 1287; only record failed (figures moved)"
+g3r,9111943,sign-off power (g3's routed layout),,,,,,,,"g3 with release 1.5's Vt recovery order: 63.17 mW, registers 11.85 mW against g3's 11.72"
+g4,9111943,sign-off (whole),19.0,0,8.3,0,0,7338.0,56.3,"g3 with BUFx4f leaf buffers: 62.64 mW, clock tree buffers 4.55 mW (g1 6.59); hold buffers 1429; only record failed (figures moved); handoff models within 1.58 ps of flat timing"
+agreement-c16,9111943,Vt recovery (flow against sign-off timing) on g4,19.0,0,8.3,,,,,"the stage reads at most +0.25 ps above sign-off; 115 endpoints over 3 ps, all slow; floor check PASS, closest +3.02 ps; 3 ps guard kept"
+drc-c16,9111943,sign-off drc at seeds 1 to 3 (run g4),,,,,0,,,"C, release 1.6: 0 markers judged at each seed, 104 of 238 windows together"
