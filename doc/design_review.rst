@@ -11,7 +11,7 @@ floorplan gave R30 to R35. A review of release 1.1 gave R36, the plan
 for spare cells and metal-only ECOs in release 1.3 gave R37 to R46, and the
 plan for the single-shot trigger of release 1.4 gave R47 to R50. Release
 1.5's plan for derivative C, variant b's release 1.4 at 1.25 GHz, gave R51
-to R57. Each finding below gives the failing case, its severity, the fix
+to R57, and release 1.6's plan to gate C's macro clocks gave R58 to R63. Each finding below gives the failing case, its severity, the fix
 that the design carries, and the test or run that covers it. A row whose
 last column says "open" is not covered yet.
 
@@ -566,3 +566,80 @@ last column says "open" is not covered yet.
        final layout that keeps pins, pin order and outline.
      - C's sign-off frozen check: 0 changes of pins, pin order and outline
        against variant b's base (runs c-6 and release-c1)
+   * - R58
+     - The wrapper's gate is an ICGx1, and the clock-tree stage hangs a
+       macro clock pin back on the net that it came from, which is now the
+       gate's output with no buffer below it. At the 25 fF pin that gives
+       about 228 ps of slew at TT and 371 ps at SS, and about 81 ps more
+       delay at FF, which about 1,000 macro inputs would have to make up in
+       hold buffers at bank pin faces already at 122 to 123% of capacity.
+     - serious
+     - The gate drives the macro through the macro's own clock buffer
+       (gate, buffer, pin); the clock-tree stage takes the gate's clock
+       input off the tree and hangs it where the buffer hung, one level
+       higher. The clock report gives each macro clock pin's arrival
+       against its own registers at SS and FF, and its slew.
+     - C's clock report: macro pins 36 to 50 ps before the mean at SS, as
+       in release 1.5, slews 26 to 35 ps (runs g1, g3 and g4); sign-off clocks
+       and electrical pass; hold buffers after global route 1,289 (112 to
+       115 at the macro inputs) against release 1.5's 1,816 (384) (runs g1,
+       g3, g4; release-c2)
+   * - R59
+     - With bank 2's ``wclk`` gate stuck open no port value changes, so the
+       bench, the mutants and equivalence against the same RTL cannot find
+       it; the open gate costs 2.7 mW, and two to five such gates would
+       still pass an 81 mW target.
+     - serious
+     - Each changed wrapper asserts that a gated edge comes exactly when
+       the macro's enable register is high, outside shift, in every bench
+       run on the RTL. A project step holds each macro instance's power in
+       the sign-off power report to the figure that its access count in the
+       workload gives.
+     - a copy with the banks' write gate enable tied high fails all 12
+       bench runs, one with the high record macro's tied low 9 of 12 (run
+       gate-faults); the power step fails on release 1.5's result and on a
+       copy with one coefficient macro raised by 0.7 mW (run power-c), and
+       passes with every macro within 0.005 mW (runs g1, g3 and g4, release-c2)
+   * - R60
+     - The plan's gate rule contradicts itself: for an APB read of a frozen
+       record entry its three phrasings pass one edge, two edges, or 30 to
+       60 edges, and a bank ``rclk`` gate with ``read_pending`` in its
+       enable passes 9 edges in 10 against 8 reads, so an exact edge check
+       fails on a correct design.
+     - serious
+     - One rule: a gate's enable is exactly the register that drives the
+       macro's own enable pin, with no capture, handshake or reset term.
+       The macros hold their read data between their own edges.
+     - the wrapper assertions in all 12 bench runs on C's patched sources,
+       the record and reset runs among them; the four-state reset check
+       (runs g1, g3 and g4, release-c2)
+   * - R61
+     - Sign-off averages the whole workload run, with its reset,
+       coefficient load, APB set-up and read-back with the banks idle, and
+       a record that freezes after the trigger; its saving is about 27 to
+       31 mW, not the steady stream's 22 mW, so an 81 mW target hides
+       broken gates.
+     - minor
+     - The target is at most 72 mW on the sign-off figure, with C expected
+       at 65 to 69 mW, and each macro's expected power comes from its
+       access count in the workload run.
+     - access counts and expected figures (run power-c, 65.05 mW
+       expected); C's power in release-c2 and the per-macro step
+   * - R62
+     - C's limits hold no power goal, so a release run at 90 mW still gives
+       SIGNOFF PASS.
+     - minor
+     - The target is the specification's, for a late change, so it stays
+       out of the locked limits; a project step in C's ``make signoff``
+       judges the total and each macro, and a miss stands in the pending
+       list with its figure.
+     - the ``power-budget`` step of C's ``make signoff`` (release-c2)
+   * - R63
+     - C's bench already has the twelve runs that sign-off allows, so edge
+       checks cannot get a run of their own, and mutants cannot be steered
+       into the changed wrappers.
+     - minor
+     - The checks are assertions inside the changed wrappers, checked by
+       the existing runs; no claim is made about where mutants fall.
+     - the bench on C's patched sources, 12 of 12 runs (runs g1, g3 and g4,
+       release-c2)

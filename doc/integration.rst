@@ -16,8 +16,8 @@ Ports, pin order, registers, constraints, clocks, resets and scan chains are
 the same in both. Variant a's figures below come from run release-a4 and
 variant b's from run release-b3, both on commit cd1f734 (release 1.3),
 unless a row names another run. Derivative C, variant b's release 1.4 at
-1.25 GHz in the same die and pins, is described in section Derivative C
-(release 1.5).
+1.25 GHz in the same die and pins, with its macro clocks gated from
+release 1.6, is described in section Derivative C (releases 1.5 and 1.6).
 
 Outline
 -------
@@ -367,8 +367,8 @@ there too (run release-b4). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
 
-Derivative C (release 1.5)
---------------------------
+Derivative C (releases 1.5 and 1.6)
+-----------------------------------
 
 Derivative C (variant c) is variant b's release 1.4 at 1.25 GHz (800 ps),
 for a 5.0 GS/s ADC that delivers four samples per cycle. It has variant b's
@@ -440,33 +440,55 @@ writes the same views as for variant b (GDS, LEF abstract, Liberty models at
 SS and FF, netlist, SPEF at SS and FF, and the SDC of both modes) into
 ``build/c/handoff``. The SDC files are C's own, at 800 ps.
 
-C's figures come from run c-6, whose layout ``make signoff VARIANT=c``
-rebuilt at the release commit (run release-c1).
+Release 1.6 gates each of C's 14 macro clock pins by the register that
+drives the macro's enable pin, inside the memory wrappers, and shrinks the
+clock tree's leaf buffers. Nothing at C's ports, pins, pin order, registers
+or behavior changes, and in shift mode every macro is clocked at every edge
+as before, so a top that took release 1.5 takes release 1.6 unchanged. The
+top's power budget for C falls from 95.7 to 62.6 mW on the workload. The
+saving rests on the kit's macro views, which charge every clock edge alike:
+with compiled SRAMs that gate their own clocks it would be smaller. The
+planned macro charges above are kept as they were and still load the grid.
+
+C's figures come from run g4, whose layout ``make signoff VARIANT=c``
+rebuilds at the release commit (run release-c2); release 1.5's come from
+run c-6 and its release run release-c1.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Variant b, release 1.4 (run release-b4)
-     - Derivative C (runs c-6 and release-c1)
+     - Derivative C, release 1.5 (runs c-6 and release-c1)
+     - Derivative C, release 1.6 (run g4)
    * - Setup at SS, func
      - +30.8 ps
      - +17.3 ps
+     - +19.0 ps
    * - Hold at FF, func
      - +6.4 ps
      - +7.7 ps
+     - +8.3 ps
    * - Power on the workload
      - 86.6 mW
      - 95.7 mW
+     - 62.6 mW
+   * - of it, the 14 macro clock pins
+     - 42.4 mW (14 x 3.03 mW by the Liberty at 1.125 GHz)
+     - 47.1 mW
+     - 16.4 mW
    * - Static IR drop, VDD and VSS
      - 1.91%, 1.96%
      - 2.12%, 2.18%
+     - 1.45%, 1.29%
    * - Vt mix, SLVT and RVT
      - 3.4%, 92.0%
      - 3.3%, 87.9%
+     - 3.3%, 88.1%
    * - Standard-cell leakage at TT, before and after Vt recovery
      - 0.0507 mW, 0.0333 mW (run release-b3, the same base layout)
      - 0.0611 mW, 0.0257 mW
+     - 0.0467 mW, 0.0241 mW
 
 Estimates
 ---------

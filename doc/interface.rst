@@ -506,6 +506,12 @@ release 1.4, ``CTRL.SINGLE`` included (see Single-shot trigger), and
 document gives in ``clk`` cycles is the same number of cycles in C, so the
 times shorten with the period.
 
+Release 1.6 gates each of C's macro clocks by the register that drives the
+macro's enable pin, inside the memory wrappers. Nothing that this document
+specifies changes with it: the ports, pin order, register map, reset values,
+latencies and outcomes are release 1.5's, and in shift mode every macro is
+clocked at every edge as before.
+
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
