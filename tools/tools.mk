@@ -17,6 +17,8 @@ PNR_VERSION = laypnr --version
 SIM_RUN = poppy sim
 SIM_DEFINE = -D
 SIM_VERSION = poppy --version
+# A bench run: $(call SIM_BENCH,FILE_LIST,TOP,SEED), then defines and plusargs
+SIM_BENCH = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # Equivalence: reference and job written by tools/eqcheck/run.sh
 EQ_RUN = tools/eqcheck/run.sh
