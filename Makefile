@@ -395,6 +395,32 @@ POWER_RESULT = build/signoff/$(TOP)-$(VARIANT)
 POWER_EXPECTED = signoff/$(TOP)-$(VARIANT).power.tsv
 POWER_LIMIT_MW = 72
 
+# Each macro clock pin's enabled edges in the workload run, from a probe bound into the memory wrappers, and
+# the expected power of each macro instance with gated clocks (POWER_EXPECTED). The table starts from the
+# sign-off folder of the layout before the gates (MACRO_ACCESS_BEFORE), whose power table gives each macro's
+# other pins, and whose activity the counts are checked against; MACRO_ACCESS_DEF is that layout's final DEF.
+MACRO_ACCESS_DIR = $(VARIANT_BUILD)/macro_accesses
+MACRO_ACCESS_BEFORE ?=
+MACRO_ACCESS_DEF ?=
+design_field = $(shell python3 -c 'import json,sys; d=json.load(open(sys.argv[1])); print($(1))' $(DESIGN))
+
+.PHONY: macro-accesses
+macro-accesses: sources
+	@test -n "$(MACRO_ACCESS_BEFORE)" || { echo "macro_accesses: FAIL, name the sign-off folder before the gates in MACRO_ACCESS_BEFORE"; exit 1; }
+	@mkdir -p $(MACRO_ACCESS_DIR)
+	@python3 -c 'import glob,json,sys; d=json.load(open(sys.argv[1])); \
+	  print("\n".join(sorted(glob.glob(sys.argv[2] + "/tb/models/*.sv")) + d["files"] + d["bench"]["files"] + [sys.argv[3]]))' \
+	  $(DESIGN) $(SOURCE_DIR) tests/macro_access_probe.sv > $(MACRO_ACCESS_DIR)/files.f
+	$(call SIM_BENCH,$(MACRO_ACCESS_DIR)/files.f,$(call design_field,d["bench"]["top"]),1) \
+	  $(addprefix $(SIM_DEFINE) ,$(call design_field," ".join(d.get("defines") or []))) \
+	  $(call design_field,d["bench"]["plusargs"][0]) \
+	  +period_ns=$(call design_field,[c["period_ns"] for c in d["clocks"] if c["port"] == "clk"][0]) \
+	  > $(MACRO_ACCESS_DIR)/workload.log 2>&1 || { tail -20 $(MACRO_ACCESS_DIR)/workload.log; exit 1; }
+	python3 scripts/macro_accesses.py --design $(DESIGN) --log $(MACRO_ACCESS_DIR)/workload.log \
+	  --report $(MACRO_ACCESS_BEFORE)/report.json --instances $(MACRO_ACCESS_BEFORE)/power/instances.tsv \
+	  --activity $(MACRO_ACCESS_BEFORE)/activity/activity.tcl $(if $(MACRO_ACCESS_DEF),--def-file $(MACRO_ACCESS_DEF)) \
+	  --out $(POWER_EXPECTED)
+
 .PHONY: power-budget
 power-budget:
 	python3 scripts/check_power.py --report $(POWER_RESULT)/report.json --instances $(POWER_RESULT)/power/instances.tsv \

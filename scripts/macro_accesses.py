@@ -6,58 +6,21 @@ import math
 import os
 import re
 import shlex
-import subprocess
 import sys
 
 from clock_power import DRIVER_PINS
 from def_reader import read_def
 from power_budget import is_macro, read_figures, read_macro_view, read_power_table
 
-PROJECT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
-            "-Wno-ZERODLY"]
 PIN_LINE = re.compile(r"^macro_access: pin (\S+) (\S+) (\S+) (\S+) edges (\d+) enabled (\d+) shift (\d+)$")
 RUN_LINE = re.compile(r"^macro_access: run (\S+) cycles (\d+) end_ns ([0-9.]+)$")
 ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 
 
-def run(command, log, cwd=None, timeout=1800):
-    print(f"macro_accesses: {' '.join(command[:3])} ..., log in {log}")
-    with open(log, "w") as handle:
-        handle.write(shlex.join(command) + "\n")
-        handle.flush()
-        result = subprocess.run(command, cwd=cwd, stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    if result.returncode != 0:
-        with open(log) as handle:
-            print("".join(handle.readlines()[-15:]), end="")
-        raise RuntimeError(f"{command[0]} ended with code {result.returncode}")
-
-
-# Build and run the probed bench
-def simulate(design, root, probe, work, threads):
-    bench = design["bench"]
-    sources = [os.path.join(root, path) for path in design["files"] + bench["files"]]
-    models_folder = os.path.join(os.path.dirname(sources[-1]), "models")
-    models = sorted(os.path.join(models_folder, name) for name in os.listdir(models_folder) if name.endswith(".sv"))
-    folders = sorted({os.path.dirname(path) for path in sources})
-    objects = os.path.join(work, "obj")
-    command = ["verilator", "--timing", "--timescale", "1ns/1ps", *WARNINGS, "-DFUNCTIONAL", "-DUNIT_DELAY=",
-               "--Mdir", objects, "--cc", "--main", "--exe", "--prefix", "Vbench", "--top-module", bench["top"],
-               "-o", "bench", "--x-initial", "unique", "--x-assign", "unique", "--output-groups", "4",
-               "--output-split-cfuncs", "1000", *[f"-D{name}" for name in design.get("defines") or []],
-               *[f"-I{folder}" for folder in folders], f"-I{root}", *models, *sources, probe]
-    run(command, os.path.join(work, "verilate.log"), cwd=root)
-    run(["make", "-s", "-C", objects, "-f", "Vbench.mk", "-j", str(threads), "OPT_FAST=-O1", "OPT_GLOBAL=-O1",
-         "OBJCACHE="], os.path.join(work, "compile.log"))
-
-    # Run the first bench entry
-    # Sign-off runs the bench with seed 1, so the random initial values match its run.
+# The workload run's plusargs and clk period, from the design file
+def workload_run(design):
     period = next(float(clock["period_ns"]) for clock in design["clocks"] if clock["port"] == "clk")
-    plusargs = bench["plusargs"][0].split()
-    log = os.path.join(work, "run.log")
-    run([os.path.join(objects, "bench"), "+verilator+seed+1", *plusargs, f"+period_ns={period:g}"], log, cwd=root,
-        timeout=600)
-    return log, plusargs, period
+    return design["bench"]["plusargs"][0].split(), period
 
 
 def read_run(log):
@@ -125,8 +88,8 @@ def main():
                                      "and write the expected power of each macro instance with gated clocks")
     parser.add_argument("--design", default="build/c/source/designs/c.json", help="design file of the sources")
     parser.add_argument("--root", default=".", help="folder that the design file's paths start from")
-    parser.add_argument("--probe", default=os.path.join(PROJECT, "tests/macro_access_probe.sv"))
-    parser.add_argument("--work", default="build/c/power_work", help="folder for the bench build and run")
+    parser.add_argument("--log", required=True, help="log of the workload run with tests/macro_access_probe.sv bound "
+                        "into the wrappers, as make macro-accesses writes it")
     parser.add_argument("--report", required=True, help="report.json of the sign-off run before gating")
     parser.add_argument("--instances", required=True, help="power/instances.tsv of the same run")
     parser.add_argument("--activity", help="activity/activity.tcl of the same run, to cross-check the counts")
@@ -134,7 +97,6 @@ def main():
     parser.add_argument("--liberty", help="folder of the macro Liberty views")
     parser.add_argument("--tolerance", type=float, help="mW, instead of the one derived from the figures")
     parser.add_argument("--out", default="signoff/pingtung_ddc-c.power.tsv")
-    parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     command = "python3 scripts/macro_accesses.py " + shlex.join(sys.argv[1:])
 
@@ -155,14 +117,12 @@ def main():
     print(f"macro_accesses: {len(macros)} macro instances in {args.instances}, window {window_ns} ns, "
           f"power_mw {before_mw:.3f}")
 
-    # Count the accesses
-    os.makedirs(args.work, exist_ok=True)
+    # Read the counts of the workload run
     try:
-        log, plusargs, period_ns = simulate(design, os.path.abspath(args.root), os.path.abspath(args.probe),
-                                            os.path.abspath(args.work), args.threads)
-        pins, summary = read_run(log)
+        plusargs, period_ns = workload_run(design)
+        pins, summary = read_run(args.log)
         views = {power[name]["cell"]: read_macro_view(power[name]["cell"], args.liberty) for name in macros}
-    except (OSError, ValueError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
+    except (OSError, ValueError, KeyError, StopIteration) as error:
         print(f"macro_accesses: FAIL, {error}")
         return 1
     cycles = summary["cycles"]
