@@ -8,10 +8,13 @@ must show once its clock pins are gated by their enable registers. It is the
 "before" column of release 1.6. No layout was built.
 
 The inputs are release-c1's sign-off folder, its final DEF and C's locked
-limits. The access counts come from a build of the bench with sign-off's own
-simulator flags (two-state, random initial values, seed 1) and
-``tests/macro_access_probe.sv`` bound into the three memory wrappers, so that
-the run is sign-off's workload run edge for edge:
+limits. The access counts first came from a build of the bench with the
+sign-off command's own simulator flags (two-state, random initial values,
+seed 1) and ``tests/macro_access_probe.sv`` bound into the three memory
+wrappers, so that the run is sign-off's workload run edge for edge. ``make
+macro-accesses`` now runs the same bench and probe in the team's simulator
+(tools/README.rst), which gives the same 14 counts and 9,339 cycles, and
+the expected table came out the same but for its header line:
 
 .. code-block:: text
 
@@ -19,9 +22,7 @@ the run is sign-off's workload run edge for edge:
    RESULT=$RELEASE/build/signoff/pingtung_ddc-c
    python3 scripts/power_budget.py $RELEASE/build/c/backend/vt.def $RESULT/power/instances.tsv \
      $RESULT/report.json signoff/pingtung_ddc-c.limits.toml --design designs/c.json
-   python3 scripts/macro_accesses.py --root $RELEASE --design build/c/source/designs/c.json \
-     --report $RESULT/report.json --instances $RESULT/power/instances.tsv \
-     --activity $RESULT/activity/activity.tcl --def-file $RELEASE/build/c/backend/vt.def
+   make VARIANT=c macro-accesses MACRO_ACCESS_BEFORE=$RESULT MACRO_ACCESS_DEF=$RELEASE/build/c/backend/vt.def
    python3 scripts/check_power.py --report $RESULT/report.json --instances $RESULT/power/instances.tsv
 
 Budget
