@@ -69,3 +69,5 @@ g3r,9111943,sign-off power (g3's routed layout),,,,,,,,"g3 with release 1.5's Vt
 g4,9111943,sign-off (whole),19.0,0,8.3,0,0,7338.0,56.3,"g3 with BUFx4f leaf buffers: 62.64 mW, clock tree buffers 4.55 mW (g1 6.59); hold buffers 1429; only record failed (figures moved); handoff models within 1.58 ps of flat timing"
 agreement-c16,9111943,Vt recovery (flow against sign-off timing) on g4,19.0,0,8.3,,,,,"the stage reads at most +0.25 ps above sign-off; 115 endpoints over 3 ps, all slow; floor check PASS, closest +3.02 ps; 3 ps guard kept"
 drc-c16,9111943,sign-off drc at seeds 1 to 3 (run g4),,,,,0,,,"C, release 1.6: 0 markers judged at each seed, 104 of 238 windows together"
+release-c2,308fadf,sign-off (whole),19.0,0,8.3,0,0,7338.0,55.1,"release 1.6, derivative C, clean clone: SIGNOFF PASS 30, every project step passed, power 62.64 mW within 72; final DEF = run g4's"
+release-a7,308fadf,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.6, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
