@@ -579,7 +579,7 @@ last column says "open" is not covered yet.
        input off the tree and hangs it where the buffer hung, one level
        higher. The clock report gives each macro clock pin's arrival
        against its own registers at SS and FF, and its slew.
-     - C's clock report: macro pins 36 to 50 ps before the mean at SS, as
+     - C's clock report: macro pins 36 to 54 ps before the mean at SS, as
        in release 1.5, slews 26 to 35 ps (runs g1, g3 and g4); sign-off clocks
        and electrical pass; hold buffers after global route 1,289 (112 to
        115 at the macro inputs) against release 1.5's 1,816 (384) (runs g1,
