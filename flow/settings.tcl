@@ -34,6 +34,8 @@ set column_regions 1
 set port_cells {}
 # Cells that stand in another column than their unit's, by name pattern, each with the inverters on its outputs
 set moved_cells {}
+# Ports whose driving flop and inverters are drawn within this reach of the pin after global placement, in um
+set port_chain_reach {}
 set column_channel 2.16
 # MAC lanes: a band this far above the banks, west of each bank
 set lane_band 10.0
