@@ -285,6 +285,7 @@ proc swap_faster {slack_limit from to} {
   foreach {inst twin} $chosen { $inst swapMaster $twin }
   puts [format "flow: %d cells under %.1f ps of setup slack swapped from %s to %s" [expr {[llength $chosen] / 2}] \
     $slack_limit $from $to]
+  return [expr {[llength $chosen] / 2}]
 }
 
 # Route nets again after an incremental global route was started: drop their wires, end the global route,

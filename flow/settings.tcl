@@ -135,6 +135,8 @@ set setup_repair_margin 0
 # ("" for none)
 set vt_registers_first 0
 set vt_second_flavor ""
+# Ahead of recovery, lift the cells of every path under this setup slack in ps to a faster flavor (0 for none)
+set vt_rescue_slack 0
 set register_masters {^(SDF|DFF|DHL|DLL)}
 
 # Spare cells: on in variants b and c, which take late changes in metal alone. Variant a keeps release 1.0's netlist.

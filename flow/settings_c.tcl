@@ -40,3 +40,5 @@ set vt_guard 3.0
 # reach RVT try LVT
 set vt_registers_first 1
 set vt_second_flavor L
+# A path that the routed layout leaves under 3 ps, the stage's guard, takes LVT and then SLVT cells first
+set vt_rescue_slack 3.0

@@ -90,6 +90,21 @@ report_slack "routed"
 report_mix "routed"
 set leakage_before [report_leakage "routed"]
 
+# Keep the layout as it stands, to compare with the result
+set unswapped_def ${output}_unswapped.def
+write_def $unswapped_def
+
+# Lift the cells of every path under the rescue slack, where the settings give one: RVT to LVT, then LVT to SLVT
+# where still under it. The floors below are then set on the lifted design.
+set rescued 0
+if {$vt_rescue_slack > 0} {
+  foreach {from to} {R L L SL} {
+    incr rescued [swap_faster $vt_rescue_slack $from $to]
+  }
+  puts "vt: $rescued cells on paths under $vt_rescue_slack ps lifted to a faster flavor"
+  report_slack "lifted"
+}
+
 # Set the floors that no batch may break
 # Slow setup is held per endpoint, at its routed slack or 2% of the period. The stage's timing reads above
 # sign-off at single endpoints after recovery, up to 6.0 ps in variant a on the NCO lane offsets and 10.7 ps in
@@ -213,10 +228,6 @@ if {$vt_registers_first} {
   puts "vt: [llength $registers] registers tried ahead of [llength $others] other cells"
 }
 
-# Keep the layout as it stands, to compare with the result
-set unswapped_def ${output}_unswapped.def
-write_def $unswapped_def
-
 # Swap in batches, and undo a batch that breaks a floor
 # An undone batch is tried again in parts: first the cells that no failing path passes, then those
 # that one does, one by one where they are few. A single cell that fails is given up.
@@ -321,11 +332,13 @@ puts [format "vt: leakage at TT from %.4f to %.4f mW, %.1f%% less" $leakage_befo
   [expr {100.0 * ($leakage_before - $leakage_after) / $leakage_before}]]
 
 # Compare the layout with the one read: only the cells' flavors may differ
-# The DEF is written first, and the database only once the comparison passes.
+# The DEF is written first, and the database only once the comparison passes. A lifted cell that recovery
+# returned to its flavor counts twice in the swaps and not at all in the comparison.
 write_def $output.def
-if {[catch {compare_flavors $unswapped_def $output.def vt} renamed] || $renamed != $swapped} {
+if {[catch {compare_flavors $unswapped_def $output.def vt} renamed]
+  || ($rescued == 0 ? $renamed != $swapped : $renamed > $swapped + $rescued)} {
   file delete $unswapped_def $output.def
-  error "the layout changed beyond the swaps: $renamed, for $swapped swaps"
+  error "the layout changed beyond the swaps: $renamed, for $swapped swaps and $rescued lifted cells"
 }
 file delete $unswapped_def
 puts "vt: layout unchanged but for $renamed cells' flavors: same cells, placement, pins and wiring"
