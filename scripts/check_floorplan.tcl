@@ -97,6 +97,23 @@ proc check_targets {} {
 proc um {value} { return [expr {double($value) / [[ord::get_db_block] getDefUnits]}] }
 
 # The placed design, held against the settings
+# The one column whose units own every cell that shares a signal net with the cell, or "" if none or several
+proc wired_column {inst columns} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 64} continue
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} continue
+      set unit [lindex [split [[$other getInst] getName] .] 0]
+      dict for {column units} $columns {
+        if {$unit in $units} { dict set found $column 1 }
+      }
+    }
+  }
+  return [expr {[dict size $found] == 1 ? [lindex [dict keys $found] 0] : ""}]
+}
+
 proc check_design {} {
   global utilization row_height macro_halo pin_groups top_signal_layer scan_clocks synchronizer_first_stage
   global coefficient_orient delay_bank_orient record_orient delay_banks columns column_channel die_aspect
@@ -159,6 +176,7 @@ proc check_design {} {
   }
   set outside 0
   set members 0
+  set wired_elsewhere {}
   set moved [moved_cell_columns $block]
   if {![llength $bad]} {
     foreach inst $cells {
@@ -168,13 +186,26 @@ proc check_design {} {
         incr members
         lassign [dict get $bounds $column] x1 x2
         set box [$inst getBBox]
-        if {[um [$box xMin]] < $x1 - 1e-3 || [um [$box xMax]] > $x2 + 1e-3} { incr outside }
+        if {[um [$box xMin]] >= $x1 - 1e-3 && [um [$box xMax]] <= $x2 + 1e-3} continue
+        # A cell that synthesis named for one unit but wired only to another column's units may stand there
+        set other [wired_column $inst $columns]
+        if {$other ne "" && $other ne $column} {
+          lassign [dict get $bounds $other] o1 o2
+          if {[um [$box xMin]] >= $o1 - 1e-3 && [um [$box xMax]] <= $o2 + 1e-3} {
+            lappend wired_elsewhere "[$inst getName] ($other)"
+            continue
+          }
+        }
+        incr outside
+        puts "check columns: [$inst getName] of $column stands at x [format %.3f [um [$box xMin]]] um"
       }
     }
     if {$outside} { lappend bad "$outside of $members cells outside their column" }
   }
+  set elsewhere [expr {[llength $wired_elsewhere] ? ", [llength $wired_elsewhere] wired only to another column's units\
+    and standing there: [join [lrange $wired_elsewhere 0 4] {, }]" : ""}]
   result columns [expr {![llength $bad]}] [expr {[llength $bad] ? [join [lrange $bad 0 5] ", "] : \
-    "[join [dict keys $columns] {, }] from west to east, $members cells each in its column"}]
+    "[join [dict keys $columns] {, }] from west to east, $members cells each in its column$elsewhere"}]
   if {[llength $bad]} { return }
   set zoom_x1 [expr {[lindex [dict get $bounds zoom] 0] - $column_channel / 2}]
   set zoom_x2 [expr {[lindex [dict get $bounds zoom] 1] + $column_channel / 2}]
