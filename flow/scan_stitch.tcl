@@ -130,5 +130,8 @@ foreach inst [$block getInsts] {
   }
 }
 hold_spare_flops 1
+
+# Draw the port chains that the settings name toward their pins, now that the chains are stitched by location
+pull_port_chains
 global_connect
 save_stage scan_stitch

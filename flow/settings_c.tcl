@@ -15,7 +15,8 @@ set clock_leaf_buffer BUFx4f_ASAP7_75t_L
 
 # Placement
 # Global placement may leave the trigger's port register in the far corner of its 5.4 um box, 17.4 um from
-# trig_out with release 1.6's netlist; it and the inverter after it move to within 12 um, under the 15 um limit
+# trig_out with release 1.6's netlist; once the chains are stitched, it and the inverter after it move to
+# within 12 um, under the 15 um limit
 set port_chain_reach {trig_out 12.0}
 # LVT costs no area, so the cells of every path within a tenth of the period of the clock go to LVT before repair
 set vt_lift_slack 80.0
