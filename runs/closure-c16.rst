@@ -61,6 +61,55 @@ at SS after repair, 55% by the placer's count (release 1.5: +51.8 ps).
      - +19.0 ps, +8.3 ps (the stage's)
      - 62.64 mW
 
+Runs g5 to g7 followed CI's flow check of C on run g4's netlist, which failed
+twice at scan stitching: the trigger's port register and the inverter after it
+lay 17.4 um from ``trig_out`` (the floorplan check allows 15 um), in the far
+corner of their 5.4 um box, and an inverter that synthesis named
+``u_control.u_cdc_config._289_``, whose input and loads are all the NCO's,
+stood beside them in the front-end column, outside the control column of its
+name. The check now accepts a cell that stands in the one column whose units
+own every cell it shares a net with, and names it (commit 6bcb3c8).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Global route, after repair; hold buffers then
+     - Routed, in the Vt stage
+     - Outcome
+   * - g5
+     - the trigger's box at 4 um each way
+     - +23.2 ps
+     - -4.3 ps
+     - the smaller box moved the whole placement; sign-off's adder tree
+       from lane 0 -20.6 ps, so not signed off
+   * - g6
+     - g4's box; the register and inverter drawn within 12 um of the pin
+       right after global placement (commit 709a88a)
+     - +7.0 ps; 1,893 (functional 1,055, shift 406, macro 429, crossing 3)
+     - -0.8 ps
+     - the two cells moved the spares and the chains stitched by location;
+       sign-off -0.1 ps on ``out_ready`` to ``skid_valid``
+   * - g6r
+     - g6's routed layout with the Vt stage lifting the cells of every path
+       under 3 ps first (commit d54f9a0)
+     - as g6
+     - +15.0 ps after 6 cells lifted
+     - SIGNOFF PASS, but 65 ps of skew at SS and more hold buffers than
+       release 1.5
+   * - g7
+     - g4's global placement, spares and chains, the two cells drawn within
+       12 um once the chains are stitched (commit 013e778)
+     - +31.7 ps; 1,227 (functional 532, shift 434, macro 261)
+     - +47.4 ps, no cell to lift
+     - SIGNOFF PASS, 29 checks, the record renewed: setup +19.0 ps, hold
+       +4.8 ps, 62.55 mW
+
+Run g7 is the release layout (final DEF sha256 ``de934dc4...``). Its clock report at SS: skew 51.1 ps, mean
+insertion 239.5 ps, port registers within 16.4 ps of the mean (8.9 ps at
+FF); macro clock pins 34 to 61 ps before the mean, with slews up to 35.6 ps.
+
 Every one of g1, g3 and g4 passed every check of the sign-off command but
 ``record``, whose figures (power, cell area, wire length) moved from
 release 1.5's, and the power step (``scripts/check_power.py``) passed on
@@ -129,7 +178,7 @@ built (C: BUFx4f); the macros' own buffers keep the tree's cell.
      - 26.4 ps (g3)
      - 35.5 ps
 
-The tree saved 2.04 mW. The price is skew: with BUFx4f leaves the hold
+On run g7, the release layout, the tree's buffers draw 4.53 mW. The tree saved 2.04 mW. The price is skew: with BUFx4f leaves the hold
 buffers after global route rose from 1,287 to 1,429 (0.25 to 0.28 mW), and
 the port registers spread from 18 to 20 ps of the 40 ps window.
 
@@ -162,13 +211,14 @@ It returned 815 more registers to RVT and saved 0.125 mW in them, less the
 clock pin costs little more in LVT than in RVT; most of the difference is
 leakage, which is microwatts.
 
-Vt recovery on g4: 7,779 cells to RVT and 512 from SLVT to LVT; mix SLVT
-3.3%, LVT 8.6%, RVT 88.1%; standard-cell leakage at TT from 0.0467 to
-0.0241 mW before and after. The stage's timing against sign-off's and the
-16 ps floor on g4's layout are in run agreement-c16.
+Vt recovery on g7: mix SLVT 3.6%, LVT 8.7%, RVT 87.7% (7.4%, 21.9% and
+70.7% before); standard-cell leakage at TT from 0.0480 to 0.0250 mW. The
+stage's timing against sign-off's and the 16 ps floor on g7's layout are in
+run agreement-c16.
 
-C ends at 62.64 mW on the workload, 34.5% below release 1.5's 95.68 mW, of
-which the macro clocks gave 30.9 mW and the standard cells 2.1 mW.
+C ends at 62.55 mW on the workload (run g7), 34.6% below release 1.5's
+95.68 mW, of which the macro clocks gave 30.9 mW and the standard cells
+2.2 mW.
 
 Gate faults (run gate-faults)
 -----------------------------

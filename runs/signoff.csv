@@ -61,16 +61,16 @@ pingtung_ddc-b-eco-trial,timed_endpoints,35426
 pingtung_ddc-b-eco-trial,wire_length_um,312935
 pingtung_ddc-c,bench_adc_samples_per_cycle,4
 pingtung_ddc-c,bench_trigger_latency_cycles,7
-pingtung_ddc-c,cell_area_um2,7338.04
+pingtung_ddc-c,cell_area_um2,7321.27
 pingtung_ddc-c,core_area_um2,20701.3
 pingtung_ddc-c,die_area_um2,22418.2
 pingtung_ddc-c,excepted_endpoints,1876
 pingtung_ddc-c,exceptions,16
-pingtung_ddc-c,hold_slack_ns,0.00829
+pingtung_ddc-c,hold_slack_ns,0.004786
 pingtung_ddc-c,max_delays_ns,0.8
 pingtung_ddc-c,period_ns,0.8
-pingtung_ddc-c,power_mw,62.6443
-pingtung_ddc-c,setup_slack_ns,0.019021
+pingtung_ddc-c,power_mw,62.5515
+pingtung_ddc-c,setup_slack_ns,0.019028
 pingtung_ddc-c,synth_cells,43540
 pingtung_ddc-c,timed_endpoints,35458
-pingtung_ddc-c,wire_length_um,305155
+pingtung_ddc-c,wire_length_um,306802
