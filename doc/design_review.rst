@@ -579,11 +579,11 @@ last column says "open" is not covered yet.
        input off the tree and hangs it where the buffer hung, one level
        higher. The clock report gives each macro clock pin's arrival
        against its own registers at SS and FF, and its slew.
-     - C's clock report: macro pins 36 to 54 ps before the mean at SS, as
-       in release 1.5, slews 26 to 35 ps (runs g1, g3 and g4); sign-off clocks
-       and electrical pass; hold buffers after global route 1,289 (112 to
-       115 at the macro inputs) against release 1.5's 1,816 (384) (runs g1,
-       g3, g4; release-c2)
+     - C's clock report: macro pins 34 to 61 ps before the mean at SS, as
+       release 1.5's buffers had them, slews 26 to 36 ps (runs g1, g3, g4
+       and g7); sign-off clocks and electrical pass; hold buffers after
+       global route 1,227 (261 at the macro inputs) on the release layout
+       against release 1.5's 1,816 (384) (runs g7, release-c3)
    * - R59
      - With bank 2's ``wclk`` gate stuck open no port value changes, so the
        bench, the mutants and equivalence against the same RTL cannot find
@@ -599,7 +599,7 @@ last column says "open" is not covered yet.
        bench runs, one with the high record macro's tied low 9 of 12 (run
        gate-faults); the power step fails on release 1.5's result and on a
        copy with one coefficient macro raised by 0.7 mW (run power-c), and
-       passes with every macro within 0.005 mW (runs g1, g3 and g4, release-c2)
+       passes with every macro within 0.005 mW (runs g1, g3, g4 and g7, release-c3)
    * - R60
      - The plan's gate rule contradicts itself: for an APB read of a frozen
        record entry its three phrasings pass one edge, two edges, or 30 to
@@ -612,7 +612,7 @@ last column says "open" is not covered yet.
        The macros hold their read data between their own edges.
      - the wrapper assertions in all 12 bench runs on C's patched sources,
        the record and reset runs among them; the four-state reset check
-       (runs g1, g3 and g4, release-c2)
+       (runs g1, g3, g4 and g7, release-c3)
    * - R61
      - Sign-off averages the whole workload run, with its reset,
        coefficient load, APB set-up and read-back with the banks idle, and
@@ -624,7 +624,7 @@ last column says "open" is not covered yet.
        at 65 to 69 mW, and each macro's expected power comes from its
        access count in the workload run.
      - access counts and expected figures (run power-c, 65.05 mW
-       expected); C's power in release-c2 and the per-macro step
+       expected); C's power in release-c3 and the per-macro step
    * - R62
      - C's limits hold no power goal, so a release run at 90 mW still gives
        SIGNOFF PASS.
@@ -633,7 +633,7 @@ last column says "open" is not covered yet.
        out of the locked limits; a project step in C's ``make signoff``
        judges the total and each macro, and a miss stands in the pending
        list with its figure.
-     - the ``power-budget`` step of C's ``make signoff`` (release-c2)
+     - the ``power-budget`` step of C's ``make signoff`` (release-c3)
    * - R63
      - C's bench already has the twelve runs that sign-off allows, so edge
        checks cannot get a run of their own, and mutants cannot be steered
@@ -641,5 +641,5 @@ last column says "open" is not covered yet.
      - minor
      - The checks are assertions inside the changed wrappers, checked by
        the existing runs; no claim is made about where mutants fall.
-     - the bench on C's patched sources, 12 of 12 runs (runs g1, g3 and g4,
-       release-c2)
+     - the bench on C's patched sources, 12 of 12 runs (runs g1, g3, g4 and g7,
+       release-c3)

@@ -450,8 +450,8 @@ saving rests on the kit's macro views, which charge every clock edge alike:
 with compiled SRAMs that gate their own clocks it would be smaller. The
 planned macro charges above are kept as they were and still load the grid.
 
-C's figures come from run g4, whose layout ``make signoff VARIANT=c``
-rebuilds at the release commit (run release-c2); release 1.5's come from
+C's figures come from run g7, whose layout ``make signoff VARIANT=c``
+rebuilt at the release commit (run release-c3); release 1.5's come from
 run c-6 and its release run release-c1.
 
 .. list-table::
@@ -460,7 +460,7 @@ run c-6 and its release run release-c1.
    * - Figure
      - Variant b, release 1.4 (run release-b4)
      - Derivative C, release 1.5 (runs c-6 and release-c1)
-     - Derivative C, release 1.6 (run g4)
+     - Derivative C, release 1.6 (run g7)
    * - Setup at SS, func
      - +30.8 ps
      - +17.3 ps
@@ -468,7 +468,7 @@ run c-6 and its release run release-c1.
    * - Hold at FF, func
      - +6.4 ps
      - +7.7 ps
-     - +8.3 ps
+     - +4.8 ps
    * - Power on the workload
      - 86.6 mW
      - 95.7 mW
@@ -480,15 +480,15 @@ run c-6 and its release run release-c1.
    * - Static IR drop, VDD and VSS
      - 1.91%, 1.96%
      - 2.12%, 2.18%
-     - 1.45%, 1.29%
+     - 1.24%, 1.11%
    * - Vt mix, SLVT and RVT
      - 3.4%, 92.0%
      - 3.3%, 87.9%
-     - 3.3%, 88.1%
+     - 3.6%, 87.7%
    * - Standard-cell leakage at TT, before and after Vt recovery
      - 0.0507 mW, 0.0333 mW (run release-b3, the same base layout)
      - 0.0611 mW, 0.0257 mW
-     - 0.0467 mW, 0.0241 mW
+     - 0.0480 mW, 0.0250 mW
 
 Estimates
 ---------
