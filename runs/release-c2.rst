@@ -1,5 +1,5 @@
-Release 1.6, derivative C
-=========================
+Release 1.6 candidate, derivative C
+===================================
 
 Run release-c2 is ``make signoff VARIANT=c`` on a clean clone of commit
 308fadf, beside the specification's folder, with an empty build folder and
@@ -49,3 +49,10 @@ Review findings, as this run covers them:
 
 Not run here: the DRC draws at seeds 2 and 3 (run drc-c16, on the same
 layout) and the endpoint comparison (run agreement-c16).
+
+This run was not the release. CI's flow check of C, run on the same
+commit, then failed at scan stitching: the trigger's port register and its
+inverter stood 17.4 um from ``trig_out`` against the floorplan check's
+15 um, which ``make signoff`` does not run. Runs g5 to g7 followed (run
+record closure-c16), and run release-c3 signed off run g7's layout on commit
+b08228f.

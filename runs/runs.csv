@@ -69,9 +69,12 @@ g3r,9111943,sign-off power (g3's routed layout),,,,,,,,"g3 with release 1.5's Vt
 g4,9111943,sign-off (whole),19.0,0,8.3,0,0,7338.0,56.3,"g3 with BUFx4f leaf buffers: 62.64 mW, clock tree buffers 4.55 mW (g1 6.59); hold buffers 1429; only record failed (figures moved); handoff models within 1.58 ps of flat timing"
 agreement-c16,013e778,Vt recovery (flow against sign-off timing) on g7,19.0,0,4.8,,,,,"the stage reads at most +0.24 ps above sign-off; 146 endpoints over 3 ps, all slow; floor check PASS, closest +3.03 ps; 3 ps guard kept (g4 and g6r alike)"
 drc-c16,013e778,sign-off drc at seeds 1 to 3 (run g7),,,,,0,,,"C, release 1.6: 0 markers judged at each seed, 105 of 238 windows together; g4 passed the same seeds"
-release-c2,308fadf,sign-off (whole),19.0,0,8.3,0,0,7338.0,55.1,"release 1.6, derivative C, clean clone: SIGNOFF PASS 30, every project step passed, power 62.64 mW within 72; final DEF = run g4's"
+release-c2,308fadf,sign-off (whole),19.0,0,8.3,0,0,7338.0,55.1,"release 1.6 candidate, derivative C, clean clone: SIGNOFF PASS 30, every project step passed, power 62.64 mW within 72; final DEF = run g4's; CI's flow check of C then failed (trigger register 17.4 um from its pin)"
 release-a7,308fadf,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.6, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
 g5,9111943,routed (Vt stage),-4.3,-4.3,,,,,,"trigger box at 4 um: the whole placement moved; sign-off adder tree -20.6 ps; not signed off"
 g6,709a88a,routed (Vt stage),-0.8,-0.8,,,,,,"trigger chain drawn within 12 um after global placement: spares and chains moved; sign-off -0.1 ps on out_ready"
 g6r,d54f9a0,sign-off (whole),15.5,0,7.1,0,0,,,"g6 with the Vt stage lifting paths under 3 ps (6 cells): SIGNOFF PASS; hold buffers 1893, skew 65 ps at SS"
 g7,013e778,sign-off (whole),19.0,0,4.8,0,0,7321.3,56.2,"release layout: g4's placement with the trigger chain drawn after stitching; SIGNOFF PASS, 62.55 mW; hold buffers 1227; models within 1.54 ps of flat timing"
+release-b6,308fadf,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.6, variant b, clean clone: base SIGNOFF PASS 29, ECO SIGNOFF PASS 30, DEFs = release 1.4's; every step passed but eco-drc: 32 seeds each PASS, c3r3 and c3r4 never drawn"
+release-c3,b08228f,sign-off (whole),19.0,0,4.8,0,0,7321.3,55.1,"release 1.6, derivative C, clean clone: SIGNOFF PASS 30, every project step passed, power 62.55 mW within 72; final DEF = run g7's; CI 13 passed"
+release-a8,b08228f,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.6, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"

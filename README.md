@@ -13,32 +13,44 @@ variant b's trigger can be made single-shot (`CTRL.SINGLE`), a change made
 in metal alone on its release 1.3 layout. Release 1.5 adds derivative C,
 variant b's release 1.4 function at 1.25 GHz (800 ps, 5.0 GS/s) in variant
 b's die, pins and pin order, a speed grade made by implementation alone.
+Release 1.6 gates each of derivative C's macro clocks by its accesses and
+trims its clock tree, which takes C from 95.7 to 62.6 mW on the workload.
 
 ## Variants
 
-Release 1.5 is made from commit e09b32b (runs release-a6, release-b5 and
-release-c1, `make signoff` on a clean checkout of that commit for each
-variant). The commits after it change only records and documents.
+Release 1.6 is made from commit b08228f (runs release-c3 and release-a8,
+`make signoff` on a clean checkout of that commit for derivative C and
+variant a). Variant b's release run, release-b6, ran on commit 308fadf, an
+earlier candidate of this release whose C failed CI's flow check; the
+commits between change only C's settings, flow steps that C alone enables,
+the floorplan check and records, and C's release run rebuilt variant b's
+base at b08228f and held it to release 1.4's hash. The commits after
+b08228f change records and documents.
 
-**Derivative C (variant c), variant b at 800 ps: SIGNOFF PASS, and every
-step of its `make signoff` passed (run release-c1, commit e09b32b): setup
-+17.3 ps at SS, hold +7.7 ps at FF, in variant b's die, pins and pin
-order.**
-Derivative C (variant c) builds from variant b's release 1.4 sources, the
-locked RTL, model and testbench with the patches of the ECO `single` applied
-to a copy, so its register map is variant b's with `CTRL.SINGLE`. It has its
-own constraints, written from the 800 ps period, its own sign-off
-configuration (`signoff/pingtung_ddc-c.toml`), whose frozen table holds its
-die, pins and pin order to variant b's base layout, and its own flow
-settings (`flow/settings_c.tcl`), which variants a and b never read. Timing
-closed by the Vt mix alone: before placement repair, every RVT cell on a
-path within 80 ps of the clock goes to LVT, and repair aims 30 ps past the
-period. Vt recovery then returned 18,491 cells to RVT, above a 16 ps floor
-and a 3 ps guard measured on C's layout, once its timing read the
-sign-off command's parasitics (run agreement-c). C keeps variant b's
-columns and macro places, at 54.2% utilization at the floorplan.
+**Derivative C (variant c), variant b at 800 ps with gated macro clocks:
+SIGNOFF PASS, and every step of its `make signoff` passed, the power step among them (run release-c3, commit b08228f): setup +19.0 ps at SS,
+hold +4.8 ps at FF, 62.6 mW on the workload against release 1.5's 95.7 mW,
+in variant b's die, pins and pin order.**
+Derivative C builds from variant b's release 1.4 sources, the locked RTL,
+model and testbench with the patches of the ECO `single` and then C's own
+patch set (`patches/c/`) applied to a copy. The patch puts a clock gate on
+each of the 14 macro clock pins, enabled by exactly the register that drives
+the macro's own enable pin, with `scan_en` as its test enable, and asserts
+in each memory wrapper that a gated edge comes exactly when that register is
+high. The gate drives the pin through the macro's own clock buffer, one
+level higher on the tree. The macro clocks fell from 47.1 to 16.4 mW,
+within 0.005 mW of the figure that each macro's accesses in the workload
+give, and a project step of C's `make signoff` holds the total to 72 mW and
+each macro to its figure. Then the clock tree's leaf buffers went from
+BUFx12f to BUFx4f (6.6 to 4.6 mW) and Vt recovery returns the registers
+first (0.1 mW). C has its own constraints, sign-off configuration
+(`signoff/pingtung_ddc-c.toml`, whose frozen table holds its die, pins and
+pin order to variant b's base layout) and flow settings
+(`flow/settings_c.tcl`), which variants a and b never read. Its registers
+and ports are release 1.5's. The saving rests on the kit's macro views,
+which charge every clock edge alike, so it is an estimate.
 
-![Derivative C: final layout of run c-6, drawn by make doc-pictures](doc/layout_c.png)
+![Derivative C: final layout of run g7, rebuilt by run release-c3, drawn by make doc-pictures](doc/layout_c.png)
 
 **Variant b, derivative B: release 1.4's layouts, rebuilt byte for byte;
 SIGNOFF PASS for the base and for the ECO (run
@@ -62,8 +74,8 @@ utilization.
 
 ![Variant b: final layout of run release-b3, the base of release 1.4, drawn by make doc-pictures](doc/layout_b.png)
 
-**Variant a, release 1.0's design: SIGNOFF OPEN (run release-a6, commit
-e09b32b).** Variant a meets the requirements' memory list in its
+**Variant a, release 1.0's design: SIGNOFF OPEN (run release-a8, commit
+b08228f).** Variant a meets the requirements' memory list in its
 coefficient memory, one `fakeram_256x128`, but misses the outline. The 84 um
 macro must stand upright, because on its side no pin access passed the
 router's checker and the DRC deck (runs route-3 to route-5), so the die is
@@ -82,38 +94,41 @@ chosen by a define in its design file (`designs/a.json`, `designs/b.json`;
 `designs/c.json` takes variant b's), and the RTL builds variant a when
 neither is given.
 
-### Changes since release 1.4
+### Changes since release 1.5
 
-- Derivative C: its design file, its constraints (`constraints/pingtung_ddc-c.*.sdc`,
-  every bound written from `clk_period`), its sign-off configuration with
-  C's locked limits, its own modes, the crossing entry of `CTRL.SINGLE` and a
-  frozen table against variant b's base (review R51, R52, R57), and its flow
-  settings. `make VARIANT=c` copies and patches the sources into
-  `build/c/source` first.
-- Variant b's release layout timed at 800 ps before C's first layout:
-  `out_ready` -64.0 ps, every register group -49 to -62 ps (run retime-b800,
-  review R56).
-- C's Vt stage reads parasitics from OpenROAD's extractor, which gives the
-  sign-off command's file exactly, ahead of its constraints; the router's own
-  extraction read C's setup up to 47 ps apart from sign-off's (run
-  agreement-c, [tools/README.rst](tools/README.rst)).
-- Variants a and b do not change. `make held-hashes` and CI hold their
-  synthesized netlists and placed DEFs to release 1.4's by hash, `make
-  signoff` holds variant a's final DEF to release 1.2's and variant b's base
-  to release 1.4's, and C's `make signoff` builds and checks variant b's base
-  first (review R53).
-- CI runs the function checks, the flow to scan stitching and equivalence
-  for variant c as well.
-- `eco-drc` runs four seeds side by side on two threads each and removes a
-  seed's window clips once it has passed. The spare check counts the spares
-  that an ECO took apart from the intact ones.
-- Review findings R51 to R57 and their coverage are in the review table.
+- Derivative C's macro clocks are gated (`patches/c/macro_clock_gates.patch`,
+  review R58 to R63): a gate on each of the 14 clock pins, enabled by the
+  register that drives the macro's enable pin, with `scan_en` as test enable,
+  and an assertion on each gate in the wrappers, which a gate enable tied
+  high or low fails (run gate-faults).
+- The clock-tree stage hangs a gated macro clock as gate, buffer and pin,
+  one level higher; the clock report gives each macro clock pin against the
+  registers around it, and its slew.
+- C's power before the change taken apart by group, unit and macro, with
+  each macro's accesses in the workload counted (run power-c); a project
+  step `power-budget` in C's `make signoff` judges the sign-off power
+  against 72 mW and each macro instance against its expected figure
+  (`signoff/pingtung_ddc-c.power.tsv`).
+- C's clock tree gets BUFx4f leaf buffers, and its Vt recovery returns the
+  registers first and tries the SLVT cells that stay with LVT (runs g1 to
+  g7); variants a and b are unchanged.
+- C's flow draws the trigger's port register and its inverter within 12 um
+  of `trig_out` once the chains are stitched, and its Vt stage lifts the
+  cells of any path under 3 ps before recovery; the floorplan check accepts
+  a cell wired only to another column's units where it stands in that
+  column (runs g5 to g7).
+- The leakage gap between C and B was taken apart (run leakage-bc): B's 365
+  SLVT scan flops, not where C's lift went, make it; the record of release
+  1.5 is corrected. The leakage step now fails on a cell without its
+  Liberty, and the Vt floor check reads the output ports too.
+- The router's timing path from the agreement run stands in tools/ as a log
+  excerpt.
 
 ## Targets and results
 
-Derivative C's figures come from run c-6 (commit 2ce3bb8's flow) and its
-release run release-c1 on commit e09b32b, which rebuilt the same layout
-byte for byte (final DEF sha256 `890456d4...`). Variant a's and b's come from their release runs on commit
+Derivative C's figures come from run g7 (commit 013e778's flow) and its
+release run release-c3 on commit b08228f, which rebuilt the same layout
+(final DEF sha256 `de934dc4...`). Variant a's and b's come from their release runs on commit
 cee02ab, variant a's from run release-a5 and variant b's from the ECO's
 sign-off and checks in run release-b4 (the sign-off command's `report.json`, or the
 project's own script where the source column names it, run on the same
@@ -124,34 +139,35 @@ release-b3. The SRAM macros have typical-only timing views, derated by 10% at SS
 and FF, so every figure that involves a macro path is an estimate, and so
 are power and IR drop, which rest on the planned macro power.
 
-| Target | Specification | Variant a (run release-a5) | Variant b with the ECO (run release-b4) | Derivative C (runs c-6, release-c1) | Source |
+| Target | Specification | Variant a (run release-a5) | Variant b with the ECO (run release-b4) | Derivative C (runs g7, release-c3) | Source |
 |---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +25.5 ps (func), +514.0 ps (shift); +30.9 ps before Vt recovery (run vt-floor) | +30.8 ps (func), +362.8 ps (shift); +30.1 ps on the base, +30.0 ps before Vt recovery (run vt-floor-r13) | 800 ps, 27 ps uncertainty: setup +17.3 ps (func, on `out_ready`), +261.5 ps (shift); +37.5 ps before Vt recovery (run agreement-c) | sign-off slack |
-| Hold at FF | 8 ps uncertainty | +7.1 ps (func and shift); +7.1 ps before Vt recovery | +6.4 ps (func and shift), on a spare flop's chain link, as on the base; +6.4 ps before Vt recovery | +7.7 ps (func and shift), on a spare flop's chain link | sign-off slack |
-| Vt recovery's setup floor | each endpoint at the smaller of its slack before and 17.8 ps | met, 7.7 ps to spare at the closest endpoint; the stage reads at most 3.8 ps above sign-off, within its 8 ps guard (run vt-floor-r13) | met, 12.3 ps to spare at the closest endpoint; the stage reads at most 10.7 ps above sign-off, within its 12 ps guard (run vt-floor-r13) | each endpoint at the smaller of its slack before and 16 ps: met, 1.3 ps to spare at the closest endpoint; the stage reads at most 2.0 ps above sign-off, within its 3 ps guard (run agreement-c) | `scripts/check_vt_floor.py` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 889 ps, 27 ps uncertainty | setup slack +25.5 ps (func), +514.0 ps (shift); +30.9 ps before Vt recovery (run vt-floor) | +30.8 ps (func), +362.8 ps (shift); +30.1 ps on the base, +30.0 ps before Vt recovery (run vt-floor-r13) | 800 ps, 27 ps uncertainty: setup +19.0 ps (func), +276.2 ps (shift); +47.4 ps before Vt recovery (run agreement-c16) | sign-off slack |
+| Hold at FF | 8 ps uncertainty | +7.1 ps (func and shift); +7.1 ps before Vt recovery | +6.4 ps (func and shift), on a spare flop's chain link, as on the base; +6.4 ps before Vt recovery | +4.8 ps (func and shift), on a spare flop's chain link | sign-off slack |
+| Vt recovery's setup floor | each endpoint at the smaller of its slack before and 17.8 ps | met, 7.7 ps to spare at the closest endpoint; the stage reads at most 3.8 ps above sign-off, within its 8 ps guard (run vt-floor-r13) | met, 12.3 ps to spare at the closest endpoint; the stage reads at most 10.7 ps above sign-off, within its 12 ps guard (run vt-floor-r13) | each endpoint at the smaller of its slack before and 16 ps: met, 3.0 ps to spare at the closest endpoint; the stage reads at most 0.24 ps above sign-off, within its 3 ps guard (run agreement-c16) | `scripts/check_vt_floor.py` |
 | APB clock | 10 ns, asynchronous, 300 ps uncertainty | met in both modes | met in both modes | met in both modes | sign-off slack |
 | Port budgets | ADC in 360 ps, stream 400 ps, trigger out 490 ps, APB 5 ns | met | met | the same budgets, leaving 413, 373 and 283 ps at 800 ps: met | sign-off slack, sdc |
-| Port registers against the mean clock arrival | within 44 ps | 12.2 ps; 9.8 ps SS, 6.4 ps FF | 12.1 ps; 13.3 ps SS, 7.4 ps FF | within 40 ps: 4.6 ps SS, 5.6 ps FF (sign-off); 6.7 ps SS, 5.3 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
-| Clock skew, insertion, slew | slew 60 ps | 28.3 ps, 266 ps, 20.3 ps | 30.5 ps, 248 ps, 24.4 ps | 20.1 ps, 228 ps, 23.6 ps | `scripts/clock_report.tcl` at SS; sign-off clocks (slew) |
+| Port registers against the mean clock arrival | within 44 ps | 12.2 ps; 9.8 ps SS, 6.4 ps FF | 12.1 ps; 13.3 ps SS, 7.4 ps FF | within 40 ps: 10.9 ps SS, 5.8 ps FF (sign-off); 16.4 ps SS, 8.9 ps FF | sign-off clocks; `scripts/clock_report.tcl` |
+| Clock skew, insertion, slew | slew 60 ps | 28.3 ps, 266 ps, 20.3 ps | 30.5 ps, 248 ps, 24.4 ps | 51.1 ps, 240 ps, 36.2 ps (BUFx4f leaves) | `scripts/clock_report.tcl` at SS; sign-off clocks (slew) |
 | Throughput | at least 4.0 ADC samples per cycle | 4.0 | 4.0 | 4.0 (5.0 GS/s) | bench workload run |
 | Trigger latency after the zoom output | at most 9 cycles | 7 | 7 | 7 | bench workload run |
 | Macros | seven in the requirements' list | 8 | 9 | 9 | sign-off macros |
-| Placed cells | about 50,000 (ceiling 100,000) | 47,551 (42,509 synthesized) | 46,496 (42,430 synthesized; 42,508 from the patched sources), 638 of them unused spares | 49,201 (44,388 synthesized for 800 ps), 649 of them unused spares | sign-off placement, size |
+| Placed cells | about 50,000 (ceiling 100,000) | 47,551 (42,509 synthesized) | 46,496 (42,430 synthesized; 42,508 from the patched sources), 638 of them unused spares | 47,671 (43,540 synthesized for 800 ps), 649 of them unused spares | sign-off placement, size |
 | Outline | 5:1, die at most 22,800 um2 | **442.8 x 88.56 um, 39,214 um2 (missed, listed)** | 334.8 x 66.96 um, 22,418 um2 | 334.8 x 66.96 um, 22,418 um2, variant b's die, pins and pin order (frozen check) | sign-off goals |
-| Utilization | 53% at the start | **30.1% at the floorplan, 30.6% placed (missed, listed)**, 31.9% final | 53.4% at the floorplan, 55.1% placed, 56.1% final | 54.2% at the floorplan (at most 56%), 55.2% placed, 57.0% final | `scripts/measure_utilization.tcl` |
-| Static IR drop per rail | 3% | VDD 1.95% (13.6 mV), VSS 1.77% (12.4 mV) | VDD 1.91% (13.4 mV), VSS 1.96% (13.7 mV) | VDD 2.12% (14.9 mV), VSS 2.18% (15.3 mV) | sign-off ir |
-| Power on the workload | none | 84.7 mW, of which macros 55.3 mW | 86.6 mW, of which macros 58.6 mW; clock tree cells 6.29 mW | 95.7 mW at 1.25 GHz | sign-off power |
+| Utilization | 53% at the start | **30.1% at the floorplan, 30.6% placed (missed, listed)**, 31.9% final | 53.4% at the floorplan, 55.1% placed, 56.1% final | 54.0% at the floorplan (at most 56%), 55.06% placed, 56.2% final | `scripts/measure_utilization.tcl` |
+| Static IR drop per rail | 3% | VDD 1.95% (13.6 mV), VSS 1.77% (12.4 mV) | VDD 1.91% (13.4 mV), VSS 1.96% (13.7 mV) | VDD 1.24% (8.7 mV), VSS 1.11% (7.8 mV) | sign-off ir |
+| Power on the workload | none | 84.7 mW, of which macros 55.3 mW | 86.6 mW, of which macros 58.6 mW; clock tree cells 6.29 mW | 62.6 mW at 1.25 GHz (release 1.5: 95.7 mW), of which macros 34.4 mW with their fixed charges; clock tree buffers 4.53 mW (6.59 mW with BUFx12f leaves, run g1) | sign-off power |
+| Macro clock pins | none; at most 72 mW in all for C, each macro within its access count's figure | 13 pins, every edge | 14 pins, every edge | 14 gated pins: 16.4 mW (47.1 mW at every edge in release 1.5), each macro within 0.005 mW of its figure | sign-off power; `scripts/check_power.py` |
 | Macro charges | per master, in each variant's limits | banks 2.0 mW, 256x128 2.5 mW, 256x64 1.2 mW | banks 2.0 mW, 256x64 1.25 mW | scaled by the clock: banks 2.23 mW, 256x64 1.39 mW | the specification's limits |
-| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 4.1%, RVT 92.6% (11.6% and 75.7% before) | SLVT 3.4%, RVT 92.0% (7.2% and 82.2% before) | SLVT 3.3%, RVT 87.9% (7.1% and 50.3% before) | `scripts/measure_vt_mix.tcl` |
-| Standard-cell leakage at TT | before and after recovery | 0.0727 mW before, 0.0409 mW after | 0.0507 mW before, 0.0333 mW after | 0.0611 mW before, 0.0257 mW after | `scripts/measure_leakage.tcl` |
-| Coverage | 90% of lines and branches | 99.7% and 99.1% | 99.7% and 99.1% on the patched sources | 99.7% and 99.1% on B's release 1.4 sources | sign-off coverage |
+| Vt mix | SLVT at most 25%, RVT at least 35% | SLVT 4.1%, RVT 92.6% (11.6% and 75.7% before) | SLVT 3.4%, RVT 92.0% (7.2% and 82.2% before) | SLVT 3.6%, RVT 87.7% (7.4% and 70.7% before) | `scripts/measure_vt_mix.tcl` |
+| Standard-cell leakage at TT | before and after recovery | 0.0727 mW before, 0.0409 mW after | 0.0507 mW before, 0.0333 mW after | 0.0480 mW before, 0.0250 mW after | `scripts/measure_leakage.tcl` |
+| Coverage | 90% of lines and branches | 99.7% and 99.1% | 99.7% and 99.1% on the patched sources | 99.7% and 99.1% on the patched sources | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 in control | 96.7% (29 of 30), 100% (20 of 20) | 96.7% (29 of 30), 100% (20 of 20) on the patched sources; further draws for the new logic (run eco-single) | 96.7% (29 of 30), 100% (20 of 20) | sign-off mutants |
-| Equivalence | routed netlist equal to RTL | proved | proved, the ECO's layout against the patched synthesis and the patched RTL, 8,330 of 8,330 registers each | proved against the synthesis at 800 ps and the RTL, 8,333 of 8,333 registers each | sign-off equiv, rtl |
-| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r13) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-r13); on the ECO's layout seeds 1 to 18 each PASS, 15 of the 18 windows that its wiring crosses drawn, 3 open on a 'tool:' row (run eco-single) | none; DRC at seeds 1 to 3 each PASS, 104 of 238 windows together (run drc-c) | sign-off routing, drc, lvs; `make eco-drc` |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | models within 2.11 ps of flat timing (run handoff-r13) | from the ECO's layout, models within 1.70 ps of flat timing (run release-b4) | models within 1.67 ps of flat timing | `make handoff` |
+| Equivalence | routed netlist equal to RTL | proved | proved, the ECO's layout against the patched synthesis and the patched RTL, 8,330 of 8,330 registers each | proved against the synthesis at 800 ps and the patched RTL, 8,346 of 8,346 registers and 1,030 of 1,030 macro inputs each | sign-off equiv, rtl |
+| Routing, DRC, LVS | no marker | none; DRC at seeds 1 to 3 each PASS, 174 of 405 windows together (run drc-r13) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-r13); on the ECO's layout seeds 1 to 18 each PASS, 15 of the 18 windows that its wiring crosses drawn, 3 open on a 'tool:' row (run eco-single) | none; DRC at seeds 1 to 3 each PASS, 105 of 238 windows together (run drc-c16) | sign-off routing, drc, lvs; `make eco-drc` |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty at SS and FF | models within 2.11 ps of flat timing (run handoff-r13) | from the ECO's layout, models within 1.70 ps of flat timing (run release-b4) | models within 1.54 ps of flat timing | `make handoff` |
 | Scan | eight chains, full scan | 7 x 1,122 or 1,123 on clk, 428 on pclk | 7 x 1,128 or 1,129 on clk, 433 on pclk, spare flops included | 1,024 bits through 8 chains | `scripts/scan_shift_sim.sh` |
 | Control outputs after reset | never unknown | known after both resets | known after both resets | known after both resets | `make reset-x` |
-| Hold buffers | budgets: 800 to 1,600 at the macro inputs; all buffers, the tree and hold fixing within 20% over the synthesized cells | macro 1,518, functional 439, shift 394 in the final layout (run release-1); placed cells 11.9% over synthesized | macro 243, functional 451, shift 389 after global route (run spares-b); placed cells 8.1% over synthesized, spares aside | macro 384, functional 978, shift 454 after global route | `scripts/classify_hold_buffers.tcl` |
+| Hold buffers | budgets: 800 to 1,600 at the macro inputs; all buffers, the tree and hold fixing within 20% over the synthesized cells | macro 1,518, functional 439, shift 394 in the final layout (run release-1); placed cells 11.9% over synthesized | macro 243, functional 451, shift 389 after global route (run spares-b); placed cells 8.1% over synthesized, spares aside | macro 261, functional 532, shift 434 after global route, 1,227 in all (release 1.5: 1,816, macro 384) | `scripts/classify_hold_buffers.tcl` |
 | Spare cells | about 1 to 2% of placed cells, no cell more than about 15 um from a cluster | none | 649 in 46 clusters (1.4%), farthest cell 15.5 um; 11 taken by the ECO, the other 638 intact | 649, as in variant b, all intact | `scripts/check_spares.py` |
 | Metal-only ECO | own sign-off, base layers frozen, every crossed window drawn | none | `single`: SIGNOFF PASS, 0 cells added, 26 nets rerouted, 11 spares taken, 15 of 18 crossed windows drawn, 3 open on a 'tool:' row (runs eco-single, release-b4); trial: SIGNOFF PASS, 22 nets rerouted (run eco-trial) | none | sign-off frozen, goals; `make eco-drc` |
 
@@ -174,14 +190,16 @@ rest.
 | `make handoff` | GDS, LEF, netlist, SPEF and Liberty at SS and FF, SDC of both modes, in `build/VARIANT/handoff`, with the models checked against flat timing |
 | `make picture` | The placed design with its units' columns coloured, and the final layout |
 | `make doc-pictures`, `doc-eco-picture` | The same pictures scaled to 1600 pixels, and the picture of the release ECO's region, written to `doc/` for this README |
+| `make macro-accesses` | Derivative C: each macro clock pin's enabled edges in the workload run, and each macro's expected power with gated clocks, written to `signoff/pingtung_ddc-c.power.tsv` from the sign-off folder of the layout before the gates (`MACRO_ACCESS_BEFORE`) |
+| `make power-budget` | Derivative C: the sign-off power against 72 mW and each macro instance against that table |
 | `make held-hashes` | Detailed placement, then the synthesized netlist and placed DEF of variant a or b held to release 1.4's by their hashes in `flow/release.sha256` |
-| `make signoff` | Every stage from a clean checkout, the whole sign-off command and the project's own checks; for variant a also its final DEF held to release 1.2's, for variant b the release ECO, its own sign-off and checks, with the hand-off from its layout, and for variant c first variant b's base, which must be release 1.4's |
+| `make signoff` | Every stage from a clean checkout, the whole sign-off command and the project's own checks; for variant a also its final DEF held to release 1.2's, for variant b the release ECO, its own sign-off and checks, with the hand-off from its layout, and for variant c first variant b's base, which must be release 1.4's, and last the power step |
 
 Every target takes `VARIANT=a` (the default), `VARIANT=b` or `VARIANT=c` and
 builds in `build/VARIANT`. `build/` should be a link to a folder outside the checkout
 (for example under /var/cache), since the databases are large.
 
-`make ci` (19 minutes on a clean clone of commit e09b32b, while the three release runs shared the machine) runs, for each variant, the sign-off command's
+`make ci` (10 minutes on a clean clone of commit b08228f, beside two release runs) runs, for each variant, the sign-off command's
 lock, design, bench, coverage and mutant checks on the variant's RTL, the
 flow through global placement, the spare stage and scan stitching with the
 floorplan, scan and constraint checks, detailed placement with the hash
@@ -213,23 +231,28 @@ routes no variant and runs no whole sign-off, which `make signoff` does.
 
 ## Closed and open
 
-Derivative C has SIGNOFF PASS at 800 ps in run release-c1, with every step
-of its `make signoff` passed: the build of variant b's base held to release
-1.4's, C's own build, the hand-off views (models within 1.67 ps of flat
-timing), the sign-off command's 30 checks (the frozen check of die, pins
-and pin order against variant b among them), the clock report with its
-40 ps window, utilization, the Vt mix, leakage, the scan shift through all
-8 chains, the spare check and the reset check. DRC passed at seeds 1 to 3
-(run drc-c), and the Vt stage's floor and guard were measured on C's layout
-(run agreement-c). Variants a and b rebuilt their release layouts byte for
-byte (runs release-a6 and release-b5), and CI holds their synthesized
-netlists and placed DEFs to release 1.4's.
+Derivative C has SIGNOFF PASS at 800 ps in run release-c3 with its macro
+clocks gated, and every step of its `make signoff` passed: the build of
+variant b's base held to release 1.4's, C's own build, the hand-off views (models within 1.54 ps of
+flat timing in run g7), the sign-off command's checks (the frozen check of
+die, pins and pin order against variant b among them), the clock report with
+its 40 ps window, utilization, the Vt mix, leakage, the scan shift through
+all 8 chains, the spare check, the reset check and the power step (62.6 mW
+against at most 72 mW, every macro within 0.005 mW of the figure that its
+accesses give). DRC passed at seeds 1 to 3 (run drc-c16), and the Vt stage's
+floor and guard were measured again on the new layout (run agreement-c16).
+The gate assertions were seen to fail with a gate enable tied high or low
+(run gate-faults), and the power step on release 1.5's result and on a
+macro raised by 0.7 mW (run power-c). Variants a and b rebuilt their release
+layouts byte for byte (runs release-a8 and release-b6), and CI holds their
+synthesized netlists and placed DEFs to release 1.4's.
 
 Variant b's release 1.4 has SIGNOFF PASS for both its base and its ECO in
-runs release-b4 and release-b5, and every step of its `make signoff` passed
+runs release-b4 to release-b6, and every step of its `make signoff` passed
 except the last, `eco-drc`, which in run release-b4 drew 16 of the ECO's 18
 windows in 32 seeds, each passing (`runs/release-b4.rst`,
-`runs/release-b4-drc.txt`); run release-b5 repeats it on the same GDS.
+`runs/release-b4-drc.txt`); runs release-b5 and release-b6 repeat it on the
+same GDS, the latter at the sign-off command's version 1.6d.
 That step stays open on the 'tool:' row `eco-drc-b`, and the router's
 checker, which finds no marker on the ECO's layout, stands in for those
 windows. Release 1.3 of variant b, its base, is signed off (runs release-b3
@@ -272,14 +295,25 @@ Open:
   arrivals timed before the parasitics were read (run agreement-c). The fix
   applies to variant c alone, since a and b keep their release layouts.
 - In derivative C the router's timer still reads some multi-input cells
-  slower than sign-off's on the same parasitics, by up to 24 ps at an
-  endpoint (99 endpoints over 3 ps, all on the slow side). It costs leakage
-  recovery on those paths and no timing; OpenROAD timing the whole Vt stage
-  was too slow to stand in (run agreement-c).
+  slower than sign-off's on the same parasitics, by up to 16 ps at an
+  endpoint (115 endpoints over 3 ps, all on the slow side, run
+  agreement-c16). It costs recovery on those paths and no timing; OpenROAD
+  timing the whole Vt stage was too slow to stand in (run agreement-c).
 - Derivative C used only the Vt mix and repair of the plan's levers: the
   `out_ready` loads, useful skew and the floorplan were not changed, since
-  no path asked for them. Its faster cells took 1,816 hold buffers after
-  global route, against variant b's 1,083.
+  no path asked for them. It takes 1,429 hold buffers after global route,
+  against variant b's 1,083; its BUFx4f leaf buffers cost about 140 of them
+  against BUFx6f for 0.46 mW less in the tree.
+- C's power saving rests on the kit's macro views, which charge 1.345 pJ at
+  every edge of a clock pin and are typical-only, so the 62.6 mW is an
+  estimate; a compiled SRAM that gates its own clock would make the gates
+  save less. The fixed macro charges (16.7 mW) stay in the figure. Of the
+  standard cells, the registers (11.7 mW) and the logic (10.3 mW) are the
+  largest items, and a layout change reached them only through their
+  flavor (0.1 mW, run record closure-c16).
+- The leakage figures of the leakage step and of sign-off are the timer's
+  state-dependent leakage, which counts combinational cells at about half
+  their Liberty leakage (run leakage-bc).
 - The DRC deck checks a sample of the die's windows on each run. Seeds 1
   to 3 left 231 of variant a's 405 windows and 133 of variant b's 238
   undrawn (run drc-r13). An ECO is held to every window that its new
@@ -309,12 +343,14 @@ Open:
 - The hand-off GDS holds the macros as empty cells, because the kit has no
   layout for them.
 
-## Release 1.5, commit e09b32b
+## Release 1.6, commit b08228f
 
-One `make signoff` for each variant on a clean clone of commit e09b32b,
+One `make signoff` for derivative C and for variant a on clean clones of
+commit b08228f, and for variant b on a clean clone of commit 308fadf, each
 beside the specification's folder, with an empty build folder and an empty
-HOME, side by side (runs release-a6, release-b5 and release-c1, lines in
-`runs/release-a6.txt`, `runs/release-b5.txt` and `runs/release-c1.txt`).
+HOME (runs release-c3, release-a8 and release-b6, lines in
+`runs/release-c3.txt`, `runs/release-a8.txt` and `runs/release-b6.txt`). CI
+on a clean clone of b08228f with an empty HOME: 13 passed, 0 failed, 578 s.
 
 Derivative C:
 
@@ -324,19 +360,18 @@ SIGNOFF PASS pingtung_ddc-c: 30 passed; not applicable: antenna, rebuilt, levels
   build                    PASS   merge_gds: wrote build/c/backend/pingtung_ddc.gds
   handoff                  PASS   handoff: PASS, 9 files in build/c/handoff
   signoff run              PASS   SIGNOFF PASS pingtung_ddc-c: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  clock-report-final       PASS   clock_report: PASS
-  utilization              PASS   utilization: PASS, 55.22% within 50% to 56%
-  utilization-final        PASS   utilization: PASS, 57.03% within 0% to 100%
-  vt-mix                   PASS   vt_mix: PASS, SLVT 3.3%, RVT 87.9% of 49201 cells
-  leakage                  PASS   leakage: PASS, 0.0257 mW
-  scan-shift-sim           PASS   scan_shift_sim: PASS, 1024 bits through 8 chains
-  check-spares             PASS   check_spares: PASS, 649 spares intact and 0 taken in build/c/backend/vt.def
-  reset-x                  PASS   reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
+  (clock-report-final, utilization 55.06%, utilization-final 56.19%, vt-mix, leakage 0.0250 mW,
+  scan-shift-sim, check-spares and reset-x: each PASS)
+  power-budget             PASS   power: PASS, 62.55 mW (at most 72.0), 9 of 9 macro instances within their expected power
 signoff: SIGNED OFF, every step passed
 ```
 
-Its final DEF is run c-6's byte for byte (sha256 `890456d4...`), and its
-record check passed against `runs/signoff.csv`.
+Its final DEF is run g7's byte for byte (sha256 `de934dc4...`), and its
+record check passed against `runs/signoff.csv`, renewed from run g7. An
+earlier candidate, commit 308fadf, signed off run g4's layout the same way
+(run release-c2), but CI's flow check of C then failed on it: its trigger
+register stood 17.4 um from `trig_out`, over the floorplan check's 15 um,
+which `make signoff` does not run (runs g5 to g7 followed).
 
 Variant b, its base and then the ECO `single`, both byte for byte
 release 1.4's (base sha256 `190c8cc8...`, ECO `e4c696bd...`):
@@ -345,14 +380,16 @@ release 1.4's (base sha256 `190c8cc8...`, ECO `e4c696bd...`):
 SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
   (build, sign-off and the eight checks of the base, eco-base, eco-build, handoff, the ECO's sign-off and
-  its seven checks: each PASS, as in release 1.4; check-spares now reads 638 spares intact and 11 taken)
+  its seven checks: each PASS; check-spares reads 638 spares intact and 11 taken)
   eco-drc                  FAIL   eco_drc: FAIL, windows still undrawn after 32 seeds
 signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
 ```
 
-Every one of the 32 seeds passed with no marker judged, four side by side on
-two threads each; c0r0 was drawn at seed 26, and c3r3 and c3r4, over the
-record macro, at none, as in release-b4 (`runs/release-b5.rst`).
+`eco-drc` was tried again at the sign-off command's version 1.6d: all 32
+seeds passed with no marker judged, c0r0 was drawn at seed 26, and c3r3 and
+c3r4, over the record macro, at none, as in releases 1.4 and 1.5
+(`runs/release-b6.rst`). Run release-c3 rebuilt variant b's base at
+b08228f to the same hash.
 
 Variant a:
 
@@ -372,75 +409,17 @@ Pending (`signoff/pending`), unchanged from release 1.4:
 |---|---|---|
 | `pingtung_ddc-a:goals:die_area_um2` | 39,214 um2 against at most 22,800 | variant a's 84 um coefficient macro must stand upright (runs pin-access, route-3 to route-5) |
 | `utilization-a` (the project's check) | 30.6% placed against 53% | the same |
-| `eco-drc-b` (the project's check) | 16 of the ECO's 18 crossed windows drawn, each with no marker | tool: the deck's draw cannot be pointed at a window, and reaches windows over the black-box macros rarely or never; the router's checker stands in (runs eco-single, release-b4) |
+| `eco-drc-b` (the project's check) | 16 of the ECO's 18 crossed windows drawn, each with no marker | tool: the deck's draw cannot be pointed at a window, and reaches windows over the black-box macros rarely or never; the router's checker stands in (runs eco-single, release-b4 to release-b6) |
 
-Derivative C has no pending row. The project holds no `tb/pending`, which
-the sign-off command reads as an empty list.
-
-## Release 1.4, commit cee02ab
-
-One `make signoff` for each variant on a clean clone of commit cee02ab,
-beside the specification's folder, with an empty build folder and an empty
-HOME (runs release-a5 and release-b4, lines in `runs/release-a5.txt` and
-`runs/release-b4.txt`).
-
-Variant b, its base and then the ECO `single`:
-
-```
-SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  build                    PASS     merge_gds: wrote build/b/backend/pingtung_ddc.gds
-  signoff run              PASS     SIGNOFF PASS pingtung_ddc-b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  clock-report-final       PASS     clock_report: PASS
-  utilization              PASS     utilization: PASS, 55.12% within 50% to 56%
-  utilization-final        PASS     utilization: PASS, 56.12% within 0% to 100%
-  vt-mix                   PASS     vt_mix: PASS, SLVT 3.4%, RVT 92.0% of 46496 cells
-  leakage                  PASS     leakage: PASS, 0.0333 mW
-  scan-shift-sim           PASS     scan_shift_sim: PASS, 1024 bits through 8 chains
-  check-spares             PASS     check_spares: PASS, 649 spares intact in build/b/backend/vt.def
-  reset-x                  PASS     reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
-  eco-base                 PASS     eco: PASS, build/b/backend/vt.def is the base of eco/single (sha256 190c8cc88bad1ef0fa0eb8a5d9f13368
-  eco-build                PASS     synth: area 10262.301
-  handoff                  PASS     handoff: PASS, 9 files in build/b/handoff
-  eco signoff run          PASS     SIGNOFF PASS pingtung_ddc-b-eco-single: 30 passed; not applicable: antenna, rebuilt, levels, faults
-  eco-clock-report-final   PASS     clock_report: PASS
-  eco-utilization-final    PASS     utilization: PASS, 56.12% within 0% to 100%
-  eco-vt-mix               PASS     vt_mix: PASS, SLVT 3.4%, RVT 92.0% of 46496 cells
-  eco-leakage              PASS     leakage: PASS, 0.0333 mW
-  eco-scan-shift-sim       PASS     scan_shift_sim: PASS, 1024 bits through 8 chains
-  eco-check-spares         PASS     check_spares: PASS, 649 spares intact in build/b/eco_single/eco.def
-  eco-reset-x              PASS     reset_x: PASS, out_valid, trig_out, pready and pslverr known in 1145 clk and 100 pclk cycles
-  eco-drc                  FAIL     seeds 1 to 20 each PASS with 0 markers judged, 15 of 18 windows drawn; seed 21: disk full (errno 28)
-signoff: NOT SIGNED OFF, 1 of 22 steps did not pass
-```
-
-The ECO's region, with its 11 spares ringed and its 26 rerouted nets drawn
-(`make VARIANT=b doc-eco-picture`), is in [doc/eco_single.png](doc/eco_single.png).
-The base's final DEF is release 1.3's, byte for byte (sha256 `190c8cc8...`),
-and the ECO's DEF is the one on which the ECO's record was written (run
-eco-single, sha256 `e4c696bd...`). Both record checks passed against
-`runs/signoff.csv`.
-
-Variant a:
-
-```
-SIGNOFF OPEN pingtung_ddc-a (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
-  build                    PASS   merge_gds: wrote build/a/backend/pingtung_ddc.gds
-  handoff                  PASS   handoff: PASS, 9 files in build/a/handoff
-  signoff run              OPEN   SIGNOFF OPEN pingtung_ddc-a (not signed off): 28 passed; open: goals; not applicable: frozen, antenn
-  utilization              FAIL   utilization: FAIL, 30.57% outside 50% to 56%
-  (the other seven checks PASS, as in release 1.3)
-signoff: NOT SIGNED OFF, 2 of 11 steps did not pass
-```
-
-Its final layout is release 1.2's, byte for byte.
-
-Its pending rows were those of release 1.5 above.
+Derivative C has no pending row: its power step passes. The project holds no
+`tb/pending`, which the sign-off command reads as an empty list.
 
 ## Earlier releases
 
-| Release | Commit | Variant a | Variant b | Records |
+| Release | Commit | Variant a | Variant b and derivative C | Records |
 |---|---|---|---|---|
+| 1.5 | e09b32b | SIGNOFF OPEN (run release-a6): outline goal open, release 1.2's layout | b: base and ECO SIGNOFF PASS (run release-b5), every step but `eco-drc`; C at 800 ps: SIGNOFF PASS with every step (run release-c1), 95.7 mW | `runs/release-a6.rst`, `runs/release-b5.rst`, `runs/release-c1.rst` |
+| 1.4 | cee02ab | SIGNOFF OPEN (run release-a5): outline goal open, release 1.2's layout | base and ECO `single` SIGNOFF PASS (run release-b4), every step but `eco-drc` (seed 21 met a full disk) | `runs/release-a5.rst`, `runs/release-b4.rst`, `runs/release-b4-drc.txt` |
 | 1.3 | cd1f734 | SIGNOFF OPEN (run release-a4): outline goal open, release 1.2's layout | SIGNOFF PASS (run release-b3), with 649 spares: setup +30.1 ps, hold +6.4 ps | `runs/release-a4.rst`, `runs/release-b3.rst` |
 | 1.2 | ce49c99 | SIGNOFF OPEN (run release-a3): outline goal open, setup +25.5 ps | SIGNOFF PASS (run release-b2), no spares: setup +18.1 ps, hold +9.3 ps | `runs/release-a3.rst`, `runs/release-b2.rst` |
 | 1.1 | f7ee6b3 | SIGNOFF OPEN (run release-a2): outline goal open, setup +2.0 ps | SIGNOFF OPEN (run release-b1): power and ir open on 'tool:' rows, because the limits then charged a `fakeram_256x128` that variant b lacks | `runs/release-a2.rst`, `runs/release-b1.rst` |
