@@ -6,7 +6,7 @@ Release 1.6 gates C's macro clocks, builds C's clock leaves from
 back to RVT first, and the SLVT cells that stay then try LVT. The 3 ps guard
 over the 16 ps floor was measured on release 1.5's layout (run
 agreement-c), so the comparison and the floor check were repeated on the
-release 1.6 candidate, run g7, built with ``BUILD=build/c/flow_g7
+release 1.6 layout, run g7 (rebuilt byte for byte by run release-c3), built with ``BUILD=build/c/flow_g7
 BACKEND_DIR=build/c/backend_g7``. Global placement, the spares and the
 stitched chains of run g7 are run g4's. Once the chains are stitched, the
 trigger's port register and the inverter after it are placed within 12 um
