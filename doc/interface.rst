@@ -121,7 +121,12 @@ A sample that has reached the stream stays valid until it is taken, also when
 the data path is disabled and when ``presetn`` clears ``CTRL.ENABLE``. Only
 ``rst_n`` removes it, and ``out_valid`` is 0 while ``rst_n`` is in effect.
 Samples still inside the filters when the data path stops never reach the
-stream. ``STATE.DRAINED`` reads 1 once the ``clk`` side has stopped and the
+stream. The data path stops at a ``clk`` edge, the last at which it runs. A
+sample that the zoom filter's output register took at that edge or at one of
+the five edges before it, that is, within five ``clk`` cycles of the stop,
+reaches the stream, and whether it also reaches the trigger, ``trig_out``,
+``STATUS`` and the record is free. Earlier samples reach all of them.
+``STATE.DRAINED`` reads 1 once the ``clk`` side has stopped and the
 stream holds no sample. Before you set ``CTRL.ENABLE`` for a new capture,
 wait until ``STATE.RUNNING`` is 0 and ``STATE.DRAINED`` is 1. A sample of the
 old run that is still held when you enable again leaves ahead of the new
@@ -208,8 +213,10 @@ at least one wait state. A read of an unmapped address returns 0 with
 ends with ``pslverr``. Reserved bits read 0.
 
 Registers marked "clk side" are read from the ``clk`` domain through a
-handshake, and the access waits until the ``clk`` side answers (about five
-``pclk`` cycles).
+handshake, as are the writes to ``COEF_WRITE`` and ``COEF_READ``, and the
+access waits until the ``clk`` side answers. Such an access takes at most six
+``pclk`` cycles in its access phase at any ``pclk`` frequency in its range, or
+seven if ``rst_n`` is asserted while it waits.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +301,13 @@ handshake, and the access waits until the ``clk`` side answers (about five
      - WO
      - 
      - Any write stores ``COEF_TAP`` into word ``COEF_INDEX``; reads 0
+       without ``pslverr``
    * - 0x048
      - ``COEF_READ``
      - WO
      - 
      - Any write loads word ``COEF_INDEX`` into ``COEF_TAP``; reads 0
+       without ``pslverr``
    * - 0x050 + 4a
      - ``COEF_TAP[a]``
      - RW
@@ -348,8 +357,9 @@ handshake, and the access waits until the ``clk`` side answers (about five
 reset. Their value is undefined until you write or load them. The ``clk``
 side values of ``STATUS``, ``RECORD_COUNT``, ``TRIG_INDEX`` and ``OVERFLOW``
 clear when the data path is enabled and hold while it is disabled, so you can
-read them after you stop it. ``STATUS.ARMED`` reads 0 after a reset until
-the first enable.
+read them after you stop it. A reset of ``rst_n`` clears them, and a reset of
+``presetn`` alone leaves them as they are. ``STATUS.ARMED`` reads 0 after a
+reset of ``rst_n`` until the first enable.
 
 Configuration and enable
 ------------------------
@@ -361,9 +371,10 @@ data path disabled and holds its copy while
 it runs, so the registers always show the values in effect. Enabling clears
 the NCO phase, all filter history (the first outputs see zero history), the
 smoother, the trigger state, the record position and the ``clk`` side
-status. The data path stops within three ``clk`` cycles of the ``pclk``
-edge at which the write of 0 to ``CTRL.ENABLE`` completes. Samples already in the stream stay there until they are taken (see
-Filtered stream).
+status. A ``CTRL`` write takes effect at the ``pclk`` edge before the one at
+which it completes. The data path stops within three ``clk`` cycles of the
+``pclk`` edge at which the write of 0 to ``CTRL.ENABLE`` completes. Samples
+already in the stream stay there until they are taken (see Filtered stream).
 
 To load coefficients, write ``COEF_INDEX``, write ``COEF_TAP[0]`` to
 ``COEF_TAP[4]`` and then ``COEF_WRITE``. The word is 100 bits wide, with
@@ -460,8 +471,10 @@ below are rising edges of the domain's own clock.
    * - ``rst_n`` falls
      - ``out_valid`` and ``trig_out`` can still change at the next two edges
        of ``clk``, ``out_valid`` under the valid/ready rule, and are 0 from
-       the third. ``adc_valid`` is ignored from the
-       third edge.
+       the third. ``adc_valid`` is ignored from the third edge. While
+       ``rst_n`` is in effect, ``STATE.RUNNING`` reads 0 and
+       ``STATE.DRAINED`` reads 1, from the third ``pclk`` edge after the
+       fall.
    * - ``rst_n`` rises
      - The ``clk`` side leaves reset at the second or third edge. The first
        ``adc_valid`` word that counts is the one sampled at the third edge
@@ -473,8 +486,8 @@ below are rising edges of the domain's own clock.
        valid until they are taken.
    * - ``presetn`` rises
      - Accesses are decoded from ``psel`` and ``penable`` as sampled from the
-       third ``pclk`` edge after the rise. An access whose access phase
-       starts then completes normally.
+       third ``pclk`` edge after the rise. An access whose setup phase is
+       sampled at the third edge or later completes normally.
 
 A reset of ``rst_n`` alone keeps the APB registers. The ``clk`` side then
 copies the configuration again, and if ``CTRL.ENABLE`` is still 1 the data
