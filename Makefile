@@ -11,11 +11,16 @@ SHELL := /bin/bash
 TOP := pingtung_ddc
 # Variant a is release 1.0, with one 256x128 coefficient macro; variant b holds the coefficients in two 256x64
 # macros. Each has its design file, whose define picks the memory, and its own build folder.
-# Derivative C (variant c) is variant b's release 1.4 at 800 ps. It builds from a copy of the sources with the
-# single-shot patches applied, and has its own constraints, settings and sign-off configuration.
+# Derivative C (variant c) is variant b at 800 ps, with its own constraints, settings and sign-off configuration.
+# Every variant builds from a copy of the sources with its patches applied: the status patches, and in b and C
+# the single-shot patches before them.
 VARIANT ?= a
 VARIANT_BUILD := build/$(VARIANT)
-SOURCE_PATCHES_c = $(sort $(wildcard eco/single/*.patch)) $(sort $(wildcard patches/c/*.patch))
+STATUS_PATCHES = $(sort $(wildcard patches/status/*.patch))
+SINGLE_PATCHES = $(sort $(wildcard eco/single/*.patch))
+SOURCE_PATCHES_a = $(STATUS_PATCHES)
+SOURCE_PATCHES_b = $(SINGLE_PATCHES) $(STATUS_PATCHES)
+SOURCE_PATCHES_c = $(SINGLE_PATCHES) $(STATUS_PATCHES) $(sort $(wildcard patches/c/*.patch))
 SOURCE_PATCHES := $(SOURCE_PATCHES_$(VARIANT))
 SOURCE_DIR := $(if $(SOURCE_PATCHES),$(VARIANT_BUILD)/source,.)
 SOURCE_COPIED := rtl tb tests designs constraints
@@ -45,7 +50,7 @@ ifneq ($(SOURCE_PATCHES),)
 RTL := $(addprefix $(SOURCE_DIR)/,$(RTL))
 endif
 
-.PHONY: sources synth floorplan pdn scan spares place early equivalence held-hashes held-final check-floorplan ci-flow ci function eco-function halfbands picture doc-pictures doc-eco-picture clean FORCE
+.PHONY: sources synth floorplan pdn scan spares place early equivalence held-hashes held-final check-floorplan ci-flow ci function halfbands picture doc-pictures doc-eco-picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -211,27 +216,19 @@ function: sources
 	$(STAGE_LIMIT) signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) --only $(FUNCTION_CHECKS) --out $(VARIANT_BUILD)/function 2>&1 | tee $(LOGS)/function.log | grep -vE "^(note|  )"
 	@tail -1 $(LOGS)/function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== function checks failed"; exit 1; }
 
-# The same checks on the sources of variant b's release ECO, its patches applied
-eco-function: sources
-	@mkdir -p $(LOGS)
-	$(MAKE) --no-print-directory VARIANT=b eco-sources
-	$(STAGE_LIMIT) signoff run $(ECO_SIGNOFF) -D variant=b -D eco=$(RELEASE_ECO_b) --only $(FUNCTION_CHECKS) \
-	  --out build/b/eco_$(RELEASE_ECO_b)/function 2>&1 | tee build/b/eco_function.log | grep -vE "^(note|  )"
-	@tail -1 build/b/eco_function.log | grep -q "^SIGNOFF PARTIAL" || { echo "== ECO function checks failed"; exit 1; }
-
 # Halfband coefficients against their design script and response limits
 halfbands:
 	python3 scripts/design_halfbands.py --check
 
-# Continuous integration: for each variant, the function checks beside the flow through global placement, then
-# equivalence, and for variants a and b detailed placement held to the release's hashes; and the function
-# checks of variant b's release ECO on its patched sources. Each step notes its success in build/ci_steps.txt; every step runs even
-# after a failure, and the last line counts them.
+# Continuous integration: for each variant, the function checks and the STATE skew bench beside the flow
+# through global placement, then equivalence, and for variants a and b detailed placement held to the release's
+# hashes. Each step notes its success in build/ci_steps.txt; every step runs even after a failure, and the last
+# line counts them.
 # The held hashes and equivalence read the flow that ci-flow builds in the same folder, so they run after the
 # others, one at a time.
 CI_VARIANTS = a b c
 HELD_VARIANTS = a b
-CI_STEPS = halfbands eco-function $(foreach variant,$(CI_VARIANTS),function-$(variant) ci-flow-$(variant) equivalence-$(variant)) \
+CI_STEPS = halfbands $(foreach variant,$(CI_VARIANTS),function-$(variant) state-skew-$(variant) ci-flow-$(variant) equivalence-$(variant)) \
   $(foreach variant,$(HELD_VARIANTS),held-hashes-$(variant))
 CI_LATER = held-hashes-% equivalence-%
 CI_LOG = build/ci_steps.txt
@@ -239,8 +236,8 @@ CI_LOG = build/ci_steps.txt
 ci-step-halfbands:
 	$(MAKE) --no-print-directory halfbands && echo "ci-step halfbands ok" >> $(CI_LOG)
 
-ci-step-eco-function:
-	$(MAKE) --no-print-directory eco-function && echo "ci-step eco-function ok" >> $(CI_LOG)
+ci-step-state-skew-%: FORCE
+	$(MAKE) --no-print-directory VARIANT=$* state-skew && echo "ci-step state-skew-$* ok" >> $(CI_LOG)
 
 ci-step-function-%: FORCE
 	$(MAKE) --no-print-directory VARIANT=$* function && echo "ci-step function-$* ok" >> $(CI_LOG)
@@ -296,7 +293,7 @@ doc-pictures: picture
 	magick $(BUILD)/final.png -resize 1600x -strip doc/layout_$(VARIANT).png
 	magick $(BUILD)/place_units.png -resize 1600x -strip doc/placement_$(VARIANT).png
 
-# The region of variant b's release ECO
+# The region of a metal-only ECO, which runs at commit e05d370 (eco/README.rst)
 doc-eco-picture: eco-picture
 	magick $(ECO_DIR)/eco_region.png -resize 1200x -colors 128 -strip doc/eco_$(ECO).png
 
@@ -318,7 +315,7 @@ define handoff_run
 	@grep "^handoff:" $(HANDOFF_DIR)/logs/$(1).log
 endef
 
-.PHONY: handoff reset-x signoff
+.PHONY: handoff reset-x state-skew signoff
 
 # Each timing model is written in a session of its own with one corner's libraries, because with both loaded
 # the fast model takes the slow clock-to-output. Its constraints leave out set_driving_cell, because the model
@@ -346,45 +343,56 @@ handoff:
 	  test -s $(HANDOFF_DIR)/$$file || { echo "handoff: FAIL, $$file was not written"; exit 1; }; done
 	@echo "handoff: PASS, $(words $(HANDOFF_FILES)) files in $(HANDOFF_DIR)"
 
+# A project bench on the RTL in the simulator, which reaches inside the design where the sign-off bench may not
+# Its log must end in a pass line that starts with the bench's name.
+# $(1): name, $(2): design file, $(3): bench, $(4): folder, $(5): seed
+define project_bench
+	@test -n "$(call design_files,$(2))" || { echo "$(1): FAIL, no RTL files in $(2)"; exit 1; }
+	@for file in $(sort $(wildcard tb/models/*.sv)) $(call design_files,$(2)) $(3); do test -r $$file || { echo "$(1): FAIL, no $$file"; exit 1; }; done
+	@mkdir -p $(4)
+	@printf '%s\n' $(abspath $(sort $(wildcard tb/models/*.sv)) $(call design_files,$(2)) $(3)) > $(4)/files.txt
+	@echo "$(1): bench $(3) on the RTL of $(2), log in $(abspath $(4))/$(1).log"
+	@cd $(4) && timeout 20m $(SIM_RUN) $(addprefix $(SIM_DEFINE) ,$(call design_defines,$(2))) \
+	  $(abspath $(sort $(wildcard tb/models/*.sv)) $(call design_files,$(2)) $(3)) +seed=$(5) \
+	  +period_ns=$(call design_clk_period,$(2)) > $(abspath $(4))/$(1).log 2>&1 \
+	  || { tail -20 $(abspath $(4))/$(1).log; echo "$(1): FAIL, the simulation ended with an error"; exit 1; }
+	@grep "^$(1):" $(4)/$(1).log
+	@grep -q "^$(1): PASS" $(4)/$(1).log || { echo "$(1): FAIL, no pass line in $(4)/$(1).log"; exit 1; }
+endef
+
+design_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+design_clk_period = $(shell python3 -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk"][0])' $(1) 2>/dev/null)
+design_defines = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(1) 2>/dev/null)
+
 # Control outputs known after each reset, in a four-state simulation of the RTL
 RESET_X_DESIGN ?= $(DESIGN)
 RESET_X_DIR ?= $(VARIANT_BUILD)/reset_x
 RESET_X_SEED ?= 1
-RESET_X_RTL = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RESET_X_DESIGN) 2>/dev/null)
-RESET_X_DEFINES = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1])).get("defines") or []))' $(RESET_X_DESIGN) 2>/dev/null)
-RESET_X_FILES = $(sort $(wildcard tb/models/*.sv)) $(RESET_X_RTL) tests/reset_x_tb.sv
-RESET_X_LOG = $(abspath $(RESET_X_DIR))/reset_x.log
 
 reset-x:
-	@test -n "$(RESET_X_RTL)" || { echo "reset_x: FAIL, no RTL files in $(RESET_X_DESIGN)"; exit 1; }
-	@for file in $(RESET_X_FILES); do test -r $$file || { echo "reset_x: FAIL, no $$file"; exit 1; }; done
-	@mkdir -p $(RESET_X_DIR)
-	@printf '%s\n' $(abspath $(RESET_X_FILES)) > $(RESET_X_DIR)/files.txt
-	@echo "reset_x: $(words $(RESET_X_FILES)) files from $(RESET_X_DESIGN), log in $(RESET_X_LOG)"
-	@cd $(RESET_X_DIR) && timeout 20m $(SIM_RUN) $(addprefix $(SIM_DEFINE) ,$(RESET_X_DEFINES)) $(abspath $(RESET_X_FILES)) +seed=$(RESET_X_SEED) > $(RESET_X_LOG) 2>&1 \
-	  || { tail -20 $(RESET_X_LOG); echo "reset_x: FAIL, the simulation ended with an error"; exit 1; }
-	@grep "^reset_x:" $(RESET_X_LOG)
-	@grep -q "^reset_x: PASS" $(RESET_X_LOG) || { echo "reset_x: FAIL, no pass line in $(RESET_X_LOG)"; exit 1; }
+	$(call project_bench,reset_x,$(RESET_X_DESIGN),tests/reset_x_tb.sv,$(RESET_X_DIR),$(RESET_X_SEED))
+
+# STATE.RUNNING and STATE.DRAINED across restarts of the data path, with the path of one flag to its
+# synchronizer longer than the other's
+STATE_SKEW_DIR ?= $(VARIANT_BUILD)/state_skew
+STATE_SKEW_SEED ?= 1
+
+state-skew: sources
+	$(call project_bench,state_skew,$(DESIGN),tests/state_skew_tb.sv,$(STATE_SKEW_DIR),$(STATE_SKEW_SEED))
 
 # Every stage from a clean checkout to GDS and the hand-off, then the sign-off command and the project's checks
 # The checks judge the layout just built, so make is told not to remake it for them. Each step runs even when
 # an earlier one failed, except after a failed build, and only a SIGNOFF PASS verdict counts as signed off.
-# Where the variant's release carries an ECO (RELEASE_ECO), its base is built and signed off first and must be
-# the layout that the ECO was written for. The ECO is then built on it, signed off under its own configuration
-# and checked, and the hand-off views come from its layout.
-# Variant a's final DEF must stay release 1.2's (final-def). Derivative C's [frozen] table reads variant b's
-# base, so that base is built and held to release 1.4's before C's own build (base-b).
+# The final DEFs of variants a and b must be the release's (final-def). Derivative C's [frozen] table reads
+# variant b's final DEF, so that layout is built and held to the release's before C's own build (base-b).
 SIGNOFF_STAGES ?= place cts groute route eco vt gds
 SIGNOFF_CHECKS_c = power-budget
-SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x $(SIGNOFF_CHECKS_$(VARIANT))
-ECO_SIGNOFF_CHECKS ?= clock-report-final utilization-final vt-mix leakage scan-shift-sim check-spares reset-x eco-drc
+SIGNOFF_CHECKS ?= clock-report-final utilization utilization-final vt-mix leakage scan-shift-sim check-spares reset-x state-skew $(SIGNOFF_CHECKS_$(VARIANT))
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS ?= $(VARIANT_BUILD)/signoff_logs
 SIGNOFF_TIMEOUT ?= 4h
 SIGNOFF_HELD = -o $(FINAL).odb -o $(BACKEND_DIR)/$(TOP).gds
-ECO_CHECK_ROWS = $(patsubst eco-eco-%,eco-%,$(addprefix eco-,$(ECO_SIGNOFF_CHECKS)))
-ECO_STEPS = eco-base eco-build handoff "eco signoff run" $(ECO_CHECK_ROWS)
-FINAL_HELD_VARIANTS = a
+FINAL_HELD_VARIANTS = a b
 FINAL_HELD := $(filter $(VARIANT),$(FINAL_HELD_VARIANTS))
 FROZEN_BASE_c := b
 FROZEN_BASE := $(FROZEN_BASE_$(VARIANT))
@@ -449,36 +457,21 @@ signoff:
 	    *) row "$$name" "$$(echo $$line | cut -d' ' -f2)" $$took "$$(echo $$line | cut -c1-100)"; failed=$$((failed + 1));; \
 	  esac; }; \
 	not_run() { reason=$$1; shift; for name in "$$@"; do row "$$name" "NOT RUN" 0 "$$reason"; failed=$$((failed + 1)); done; }; \
-	$(if $(FROZEN_BASE),step base-$(FROZEN_BASE) $(SIGNOFF_MAKE) VARIANT=$(FROZEN_BASE) ECO=$(RELEASE_ECO_$(FROZEN_BASE)) vt eco-base;) \
+	$(if $(FROZEN_BASE),step base-$(FROZEN_BASE) $(SIGNOFF_MAKE) VARIANT=$(FROZEN_BASE) vt held-final;) \
 	built=0; \
 	if [ -z "$(strip $(SIGNOFF_STAGES))" ]; then \
 	  row build SKIPPED 0 "no stages given, so the layout was not rebuilt"; failed=$$((failed + 1)); built=1; \
 	elif step build $(SIGNOFF_MAKE) $(SIGNOFF_STAGES); then built=1; fi; \
 	if [ $$built = 1 ]; then \
 	  $(if $(FINAL_HELD),step final-def $(SIGNOFF_MAKE) $(SIGNOFF_HELD) held-final;) \
-	  $(if $(RELEASE_ECO),,step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff;) \
+	  step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) handoff; \
 	  verdict "signoff run" signoff run $(SIGNOFF) $(SIGNOFF_VARIANT) $(SIGNOFF_ARGS); \
 	  for check in $(SIGNOFF_CHECKS); do step $$check $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $$check; done; \
-	  $(if $(RELEASE_ECO),$(signoff_eco)) \
 	else \
-	  not_run "the build failed" $(if $(FINAL_HELD),final-def) $(if $(RELEASE_ECO),,handoff) "signoff run" $(SIGNOFF_CHECKS) \
-	    $(if $(RELEASE_ECO),$(ECO_STEPS)); \
+	  not_run "the build failed" $(if $(FINAL_HELD),final-def) handoff "signoff run" $(SIGNOFF_CHECKS); \
 	fi; \
 	echo "signoff: summary"; printf '  %-24s %-8s %6s  %s\n' step result seconds detail; cat $$summary; \
 	if [ $$failed = 0 ]; then echo "signoff: SIGNED OFF, every step passed"; \
 	else echo "signoff: NOT SIGNED OFF, $$failed of $$(wc -l < $$summary) steps did not pass"; exit 1; fi
-
-# The ECO part of the sign-off recipe
-define signoff_eco
-if step eco-base $(SIGNOFF_MAKE) ECO=$(ECO) eco-base \
-  && step eco-build $(SIGNOFF_MAKE) $(SIGNOFF_HELD) ECO=$(ECO) eco-metal; then \
-  step handoff $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $(ECO_HELD) HANDOFF_DB=$(ECO_DIR)/eco.odb HANDOFF_GDS=$(ECO_DIR)/$(TOP).gds handoff; \
-  verdict "eco signoff run" signoff run $(ECO_SIGNOFF) $(ECO_SIGNOFF_VARS) $(SIGNOFF_ARGS); \
-  for check in $(ECO_SIGNOFF_CHECKS); do \
-    step eco-$${check#eco-} $(SIGNOFF_MAKE) $(SIGNOFF_HELD) $(ECO_HELD) $(ECO_CHECK_VARS) $$check; done; \
-else \
-  not_run "the ECO was not built" handoff "eco signoff run" $(ECO_CHECK_ROWS); \
-fi;
-endef
 
 # ==== Hand-off views, reset check and full sign-off: end ====

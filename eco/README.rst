@@ -47,11 +47,13 @@ router's checker and on any change of a cell. ``eco-checks`` runs the scan shift
 netlist and checks every spare that the patch does not take against the spare listing.
 ``eco-picture`` draws the ECO's region with its taken spares and rerouted nets.
 
-The ECO ``single`` is part of variant b's release: ``make VARIANT=b signoff`` builds and signs off the base,
-then builds this ECO, signs it off, runs the layout checks and ``eco-drc`` on it, and writes the hand-off
-views from its layout. ``make eco-function`` runs the bench, coverage and mutant checks on its patched
-sources, and is part of ``make ci``. With ``-D source=.`` the ECO's sign-off configuration takes the
-released sources and their locked testbench, which runs the released bench on the ECO's netlist.
+The ECOs here were written for variant b's final layout at commit e05d370, which builds from the locked
+sources, and these targets, ``signoff/pingtung_ddc-eco.toml`` and ``flow/eco_metal.tcl`` run at that commit.
+They are not part of the build or of CI. Variants b and C now build the single-shot trigger from their
+sources, with the source patches of ``eco/single`` applied to a copy (see ``patches/README.rst``), so at
+this tree's head ``eco-base`` refuses variant b's layout. With ``-D source=.`` the ECO's sign-off
+configuration takes the released sources and their locked testbench, which runs the released bench on the
+ECO's netlist.
 
 The DRC deck checks a fifth of the die's windows at each seed. ``eco-drc`` lists the windows that the
 rerouted nets cross (``drc_windows.tsv``) and runs the sign-off drc check at seeds 1, 2, 3 and on, each into

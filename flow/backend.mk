@@ -193,13 +193,11 @@ path-groups: $(FINAL).odb
 # Metal-only ECO on the final layout, as make VARIANT=b eco-metal ECO=NAME
 # The patch in eco/NAME/metal.txt takes spares and reconnects pins, and the stage routes the touched nets in
 # the final layout of the back end. That layout is read as it stands and never remade here, because the ECO
-# must keep its base layers. Source patches in eco/NAME/*.patch are applied to a copy of the sources in the
-# ECO's folder, so that the released design still builds from the checkout.
-# Variant b's release carries the ECO single, which is also the ECO that these targets build unless ECO names
-# another.
-RELEASE_ECO_b := single
-RELEASE_ECO := $(RELEASE_ECO_$(VARIANT))
-ECO ?= $(RELEASE_ECO)
+# must keep its base layers. Source patches in eco/NAME/*.patch are applied to a copy of the released sources
+# in the ECO's folder.
+# The ECOs in eco/ were written for variant b's layout at commit e05d370, which builds from the locked sources,
+# and these targets run at that commit. The layout of this tree builds the single-shot trigger from its sources.
+ECO ?=
 ECO_SOURCE = eco/$(ECO)
 ECO_DIR = $(VARIANT_BUILD)/eco_$(ECO)
 ECO_BASE = $(BACKEND_DIR)/vt

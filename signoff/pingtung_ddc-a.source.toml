@@ -1,0 +1,2 @@
+# Pingtung-DDC variant a: crossings of its source patches
+# Its patches add no crossing.
