@@ -378,3 +378,15 @@ mutant check is where they are seen to fail.
      - "8 endpoints under their floor"; "the stage reads more than its
        guard of 0.2 ps above sign-off"; on run g4, a copy of the table with
        ``trig_out`` at 10 ps fails on that port
+   * - ``tests/state_skew_tb.sv`` (``make state-skew``)
+     - the copy of variants a and c without ``patches/status/rtl.patch``,
+       seeds 1 to 3 (run status-1)
+     - "RUNNING and DRAINED both 1" at 5 to 15 pclk edges and in 1 to 7
+       STATE reads of each seed and phase, then "state_skew: FAIL"; a phase
+       whose skew never splits the two flags fails as well
+   * - Bench tests ``status_firing`` and ``status_stop``, and the rule on
+       every ``STATUS`` read
+     - the same copies without the RTL mend (run status-1)
+     - 3 of 21 reads "ARMED 0 with TRIGGERED 0"; 8 of 16 stops with a
+       wrong ``STATUS`` (``RECORD_COUNT`` 160 with ``STATUS`` 0x1, expected
+       0x9), each BENCH FAIL

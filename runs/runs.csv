@@ -78,3 +78,8 @@ g7,013e778,sign-off (whole),19.0,0,4.8,0,0,7321.3,56.2,"release layout: g4's pla
 release-b6,308fadf,sign-off (whole),30.8,0,6.4,0,0,7306.1,56.1,"release 1.6, variant b, clean clone: base SIGNOFF PASS 29, ECO SIGNOFF PASS 30, DEFs = release 1.4's; every step passed but eco-drc: 32 seeds each PASS, c3r3 and c3r4 never drawn"
 release-c3,b08228f,sign-off (whole),19.0,0,4.8,0,0,7321.3,55.1,"release 1.6, derivative C, clean clone: SIGNOFF PASS 30, every project step passed, power 62.55 mW within 72; final DEF = run g7's; CI 13 passed"
 release-a8,b08228f,sign-off (whole),25.5,0,7.1,0,0,7443.0,30.6,"release 1.6, variant a, clean clone: SIGNOFF OPEN, 28 passed, goals open; utilization fails as listed; final DEF = release 1.2's"
+status-a1,3fab4ba,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"status mend, variant a laid out anew from its patched copy: all checks pass but lock (derivative D's limits then missing), record (cell area, wire length) and the listed outline goal; vt floor PASS +2.19 ps"
+status-b1,3fab4ba,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"status mend, variant b laid out anew from its patched copy with the single-shot trigger synthesized, 664 spares intact: all pass but record (excepted endpoints, wire length); vt floor PASS +0.26 ps"
+status-c1,3fab4ba,sign-off (whole),19.1,0,8.2,0,0,7359.5,56.4,"status mend, derivative C laid out anew: all pass but lock (D's limits then missing); power 62.45 mW; hold buffers after groute 1,916 (functional 1,196); vt floor PASS +3.08 ps"
+status-a2,3fab4ba,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"the same layout with --record: SIGNOFF OPEN 27 passed, outline goal open; runs/signoff.csv renewed for a"
+status-b2,3fab4ba,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"the same layout with --record: SIGNOFF PASS 28 passed; runs/signoff.csv renewed for b"

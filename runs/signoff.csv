@@ -1,34 +1,34 @@
 name,figure,value
 pingtung_ddc-a,bench_adc_samples_per_cycle,4
 pingtung_ddc-a,bench_trigger_latency_cycles,7
-pingtung_ddc-a,cell_area_um2,7443.03
+pingtung_ddc-a,cell_area_um2,7270.67
 pingtung_ddc-a,core_area_um2,36937.6
 pingtung_ddc-a,die_area_um2,39214.4
 pingtung_ddc-a,excepted_endpoints,1872
 pingtung_ddc-a,exceptions,16
-pingtung_ddc-a,hold_slack_ns,0.007078
+pingtung_ddc-a,hold_slack_ns,0.007462
 pingtung_ddc-a,max_delays_ns,0.889
 pingtung_ddc-a,period_ns,0.889
-pingtung_ddc-a,power_mw,84.7393
-pingtung_ddc-a,setup_slack_ns,0.025459
-pingtung_ddc-a,synth_cells,42509
-pingtung_ddc-a,timed_endpoints,35300
-pingtung_ddc-a,wire_length_um,372890
+pingtung_ddc-a,power_mw,83.1237
+pingtung_ddc-a,setup_slack_ns,0.01999
+pingtung_ddc-a,synth_cells,42379
+pingtung_ddc-a,timed_endpoints,35304
+pingtung_ddc-a,wire_length_um,336736
 pingtung_ddc-b,bench_adc_samples_per_cycle,4
 pingtung_ddc-b,bench_trigger_latency_cycles,7
-pingtung_ddc-b,cell_area_um2,7306.1
+pingtung_ddc-b,cell_area_um2,7287.78
 pingtung_ddc-b,core_area_um2,20701.3
 pingtung_ddc-b,die_area_um2,22418.2
-pingtung_ddc-b,excepted_endpoints,1872
+pingtung_ddc-b,excepted_endpoints,1876
 pingtung_ddc-b,exceptions,16
-pingtung_ddc-b,hold_slack_ns,0.006406
+pingtung_ddc-b,hold_slack_ns,0.006793
 pingtung_ddc-b,max_delays_ns,0.889
 pingtung_ddc-b,period_ns,0.889
-pingtung_ddc-b,power_mw,86.6479
-pingtung_ddc-b,setup_slack_ns,0.030121
-pingtung_ddc-b,synth_cells,42430
-pingtung_ddc-b,timed_endpoints,35422
-pingtung_ddc-b,wire_length_um,312917
+pingtung_ddc-b,power_mw,86.3942
+pingtung_ddc-b,setup_slack_ns,0.013619
+pingtung_ddc-b,synth_cells,42449
+pingtung_ddc-b,timed_endpoints,35438
+pingtung_ddc-b,wire_length_um,303677
 pingtung_ddc-b-eco-single,bench_adc_samples_per_cycle,4
 pingtung_ddc-b-eco-single,bench_trigger_latency_cycles,7
 pingtung_ddc-b-eco-single,cell_area_um2,7306.1
