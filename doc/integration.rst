@@ -7,17 +7,29 @@ document gives you what the top level needs to place, connect, time and test
 it. The ports and registers are given in the Pingtung-DDC interface document.
 
 The block comes in two variants, which differ only in the coefficient memory
-(Pingtung-DDC specification, section Memories). Variant a is release 1.0's
-design, with eight macros, and misses the specification's outline. Variant
-b, the derivative, holds the coefficients in two 256x64 macros, nine macros
-in all, fits the outline, carries spare cells for metal-only ECOs and is
-signed off (SIGNOFF PASS in run release-b3).
-Ports, pin order, registers, constraints, clocks, resets and scan chains are
-the same in both. Variant a's figures below come from run release-a4 and
-variant b's from run release-b3, both on commit cd1f734 (release 1.3),
-unless a row names another run. Derivative C, variant b's release 1.4 at
-1.25 GHz in the same die and pins, with its macro clocks gated from
-release 1.6, is described in section Derivative C (releases 1.5 and 1.6).
+(Pingtung-DDC specification, section Memories). Variant a holds the
+coefficients in one 256x128 macro, eight macros in all, and misses the
+specification's outline. Variant b, the derivative, holds them in two 256x64
+macros, nine in all, fits the outline and carries spare cells for metal-only
+ECOs. Ports, pin order, constraints, clocks, resets and the scan plan are the
+same in both, and so are the registers, except that only variant b has the
+single-shot trigger (``CTRL.SINGLE``, Pingtung-DDC interface, section
+Single-shot trigger). In variant a ``CTRL[1]`` reads 0 and ignores writes, so
+software that must work on both variants finds the bit by writing it while
+``CTRL.ENABLE`` is 0 and reading it back. Derivative C, variant b at
+1.25 GHz in the same die and pins with its macro clocks gated, is described
+in section Derivative C.
+
+The figures below come from the layouts of release 1.7, which were built with
+the flow of commit 3fab4ba: run status-a1 for variant a, status-b1 for
+variant b and status-c1 for derivative C, unless a sentence names another
+run. The final DEFs of variants a and b are held by hash in
+``flow/release.sha256``. Release 1.7 changes no port, pin, register field,
+die or constraint. It lays every variant out anew, so you take a new GDS,
+netlist, SPEF and Liberty models of each variant. In every variant
+``STATUS.ARMED`` now describes the same sample as ``STATUS.TRIGGERED``,
+``TRIG_INDEX`` and ``RECORD_COUNT``, and ``STATE.DRAINED`` never reads 1
+together with ``STATE.RUNNING``.
 
 Outline
 -------
@@ -37,8 +49,8 @@ The die is a 5:1 rectangle with the core 2.16 um inside it on every side.
      - 438.480 x 84.240 um
      - 330.480 x 62.640 um
    * - Cells, taps and macros at the start
-     - 30.1% of the core
-     - 53.4% planned, 54.2% placed
+     - 30.1% planned, 30.5% placed
+     - 53.4% planned, 54.5% placed
    * - Macros
      - eight
      - nine
@@ -128,10 +140,10 @@ and variant:
      - 1.2 mW
      - 1.25 mW
 
-The sign-off command gives the static drop, fed at the M9 straps, as 1.95%
-(13.6 mV) of the supply in variant a and 1.96% (13.7 mV) in variant b (runs
-release-a4 and release-b3). The block's drop is its share of the chip's 3% budget, and the
-top's drop to the straps adds to it.
+The sign-off command gives the static drop, fed at the M9 straps, as 2.00%
+(14.0 mV) of the supply in variant a and 1.96% (13.7 mV) in variant b. The
+block's drop is its share of the chip's 3% budget, and the top's drop to the
+straps adds to it.
 
 Clocks and timing
 -----------------
@@ -147,30 +159,33 @@ are asynchronous. Each enters through its own pin and drives its own tree.
      - Insertion delay at FF
      - Tree
    * - ``clk``, variant a
-     - 264.5 ps (253.2 to 281.9 ps)
-     - 156.1 ps (149.6 to 166.8 ps)
+     - 258.6 ps (246.4 to 272.9 ps)
+     - 152.0 ps (146.6 to 159.9 ps)
      - root at the ``clk`` pin, balanced to every register and macro
    * - ``clk``, variant b
-     - 247.8 ps (233.7 to 264.2 ps)
-     - 145.9 ps (134.8 to 155.8 ps)
+     - 242.8 ps (225.5 to 260.1 ps)
+     - 143.1 ps (134.8 to 156.2 ps)
      - root at the ``clk`` pin, balanced to every register; macros earlier
    * - ``pclk``, variant a
-     - 165.3 ps (152.3 to 173.7 ps)
-     - 100.6 ps (96.6 to 105.3 ps)
+     - 170.3 ps (159.1 to 179.3 ps)
+     - 103.5 ps (100.0 to 109.0 ps)
      - control column only
    * - ``pclk``, variant b
-     - 157.4 ps (150.2 to 170.3 ps)
-     - 90.0 ps (86.4 to 97.9 ps)
+     - 153.7 ps (138.5 to 162.6 ps)
+     - 87.4 ps (81.9 to 92.2 ps)
      - control column only
 
-In variant b the macros' clock pins are clocked 48 to 59 ps before the
-registers' mean at SS and 21 to 34 ps before it at FF, which shortens the
-hold repair at their inputs (run hold-b1). The figures come from
-``make clock-report-final``; variant b's include its 51 spare flops.
+In variant b the macros' clock pins are clocked 42 to 52 ps before the
+registers' mean at SS and 18 to 31 ps before it at FF, which shortens the
+hold repair at their inputs. After global route, the repair has placed 314
+hold buffers on paths into macro inputs in variant b and 1,090 in variant a.
+The clock figures come from ``make clock-report-final``, and variant b's
+include its 53 spare flops. The hold buffers are counted by
+``make hold-classes-groute``.
 
-The block was signed off with these port budgets, each counted from the mean
-clock arrival over all registers of the port's clock. Every port has its own
-register beside its pin, except ``out_ready``, which acts on the stream's
+The sign-off times the block with these port budgets, each counted from the
+mean clock arrival over all registers of the port's clock. Every port has its
+own register beside its pin, except ``out_ready``, which acts on the stream's
 registers in the same cycle.
 
 .. list-table::
@@ -218,9 +233,9 @@ Scan
 Full scan in eight chains from ``scan_in[n]`` to ``scan_out[n]`` in both
 variants, shifted at 10 ns with ``scan_en`` at 1. The chains are stitched
 after the clock tree, leaf by leaf, so their lengths and first and last flops
-change with the layout; the flow writes them to ``scan_chains.txt`` beside the routed
-database at every run. ASAP7's scan flop has only an inverted output, so
-some chains invert their data.
+change with the layout, and the flow writes them to ``scan_chains.txt``
+beside the routed database at every run. ASAP7's scan flop has only an
+inverted output, so some chains invert their data.
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +246,12 @@ some chains invert their data.
      - Flops
      - Polarity
    * - a
-     - 0, 1, 2, 4, 5
+     - 0, 1, 3, 5
      - ``clk``
      - 1,122
      - true
    * - a
-     - 3, 6
+     - 2, 4, 6
      - ``clk``
      - 1,123
      - inverted
@@ -246,46 +261,51 @@ some chains invert their data.
      - 428
      - true
    * - b
-     - 0
-     - ``clk``
-     - 1,128
-     - true
-   * - b
-     - 1 to 6
+     - 0, 1, 2, 4, 5
      - ``clk``
      - 1,129
      - inverted
    * - b
+     - 3, 6
+     - ``clk``
+     - 1,130
+     - true
+   * - b
      - 7
      - ``pclk``
-     - 433
+     - 435
      - inverted
 
-Variant b's chains include its spare flops, 46 on ``clk`` and 5 on
+Variant b's chains include its spare flops, 47 on ``clk`` and 6 on
 ``pclk``.
 
 Spare cells and metal-only ECOs
 -------------------------------
 
-Variant b carries 649 spare cells in 46 clusters, so that a late change can
+Variant b carries 664 spare cells in 47 clusters, so that a late change can
 be made in metal alone once its base layers are fixed (Pingtung-DDC
 specification, section Spare cells). Every cluster holds a tie cell, two
 inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, XNOR2,
 AOI22 and OAI22, and a scan flop on ``clk``, all RVT. The control column's
 clusters also hold a scan flop on ``pclk``. No placed cell lies more than
-15.5 um from a cluster. Variant a has no spares.
+15.3 um from a cluster. Variant b's single-shot trigger is synthesized with
+the rest of the design, so none of the 664 spares is taken. Variant a has no
+spares.
 
 .. list-table::
    :header-rows: 1
 
    * - Column
      - Clusters
+     - Spare cells
      - Cluster centres (x, y in um)
    * - ``control``
-     - 5
-     - (12, 13) (33, 13) (54, 13) (54, 33) (54, 54)
+     - 6
+     - 90
+     - (12, 13) (21, 19) (33, 13) (54, 13) (54, 33) (54, 54)
    * - ``zoom``
      - 29
+     - 406
      - (74, 13) (74, 33) (74, 54) (86, 13) (95, 40) (95, 54) (107, 11)
        (107, 27) (112, 38) (116, 54) (124, 43) (136, 54) (152, 13) (152, 34)
        (157, 54) (178, 54) (180, 38) (184, 11) (184, 27) (198, 40) (198, 54)
@@ -293,6 +313,7 @@ clusters also hold a scan flop on ``pclk``. No placed cell lies more than
        (240, 54)
    * - ``front_end``
      - 12
+     - 168
      - a grid at x 260, 281, 302 and 322 and y 13, 33 and 54
 
 Clusters are numbered from south-west to north-east in each column, in the
@@ -301,55 +322,19 @@ order above, and a spare's name gives its column, cluster, type and index
 cluster, and ``make VARIANT=b spares`` writes the full listing with each
 spare's master (``build/b/flow/spares.tsv``).
 
-To ask for a metal-only ECO, send the change as a patch against the frozen
+To ask for a metal-only ECO, send the change as a patch against variant b's
 RTL, or as the gates and nets to add, with the reason. The block's owners
-map it onto spares near the logic that it changes and write it as an ECO in
-``eco/`` (``eco/README.rst`` gives the format). The ECO stage works on the
-released final layout, connects only the spares and the nets that the patch
-names, and routes those nets again. Each ECO has its own sign-off, whose
-frozen check holds the base layers, pins, pin order and outline of the
-released layout, and its DRC is run until every window that its new wiring
-crosses has been drawn. You then receive a new GDS, netlist, SPEF and
-Liberty models. The LEF, the pin order and every cell's place stay as they
-are. A change that needs more cells than a column's spares, or a cell type
-that the mix does not hold, needs a new placement instead.
-
-Release 1.4 of variant b
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-Variant b's base layers are those of release 1.3: its release 1.4 is
-release 1.3's final layout with the ECO ``single``, which adds the
-single-shot trigger (``CTRL.SINGLE``, Pingtung-DDC interface, section
-Single-shot trigger) in metal alone. No cell was added, moved or resized, so
-the LEF, the pin order, the cell placement and the GDS's base layers are
-release 1.3's. The GDS, the netlist, the SPEF and the Liberty models are
-new. Software that must work on both variants, or on release 1.3 of
-variant b, finds the bit by writing it while ``CTRL.ENABLE`` is 0 and
-reading it back, because ``CTRL[1]`` reads 0 where the bit does not exist.
-
-The ECO took 11 spares of the control column. The spares left after it:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Column
-     - Spare cells left, tie cells included
-     - Taken by ``single``
-   * - ``control``
-     - 64 of 75
-     - cluster 1: ``apbflop``, ``flop``, ``nor2``, ``nand2``, ``aoi22``,
-       ``and2``, ``or2``, ``inv`` (``INVx2``); cluster 2: ``nor2``, ``or2``;
-       cluster 4: ``and2``
-   * - ``zoom``
-     - 406 of 406
-     -
-   * - ``front_end``
-     - 168 of 168
-     -
-
-Cluster 1 of the control column keeps only its tie cell, its ``INVx4``, its
-two buffers, its XOR2, XNOR2 and OAI22. The next ECO near the register file
-should start from clusters 0, 2 and 3.
+map it onto spares near the logic that it changes in the final layout of
+this release and write it as an ECO, in the format given in Metal-only ECOs,
+section The patch. The ECO stage works on that released final layout,
+connects only the spares and the nets that the patch names, and routes those
+nets again. Each ECO has its own sign-off, whose frozen check holds the base
+layers, pins, pin order and outline of the released layout, and its DRC is
+run until every window that its new wiring crosses has been drawn. You then
+receive a new GDS, netlist, SPEF and Liberty models. The LEF, the pin order
+and every cell's place stay as they are. A change that needs more cells than
+a column's spares, or a cell type that the mix does not hold, needs a new
+placement instead.
 
 Hand-off views
 --------------
@@ -361,24 +346,25 @@ model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
 with flat timing of the same layout (run handoff-r13: within 2.11 ps in
-variant a and 1.70 ps in variant b). Variant b's views of release 1.4 come
-from the ECO's layout, and its models lie within 1.70 ps of flat timing
-there too (run release-b4). The SDC files source the sign-off
+variant a and 1.70 ps in variant b). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
 
-Derivative C (releases 1.5 and 1.6)
------------------------------------
+Derivative C
+------------
 
-Derivative C (variant c) is variant b's release 1.4 at 1.25 GHz (800 ps),
-for a 5.0 GS/s ADC that delivers four samples per cycle. It has variant b's
-die (334.800 x 66.960 um), core, pins, pin layers and pin order, so it drops
+Derivative C (variant c) is variant b at 1.25 GHz (800 ps), for a 5.0 GS/s
+ADC that delivers four samples per cycle. It has variant b's die
+(334.800 x 66.960 um), core, pins, pin layers and pin order, so it drops
 into variant b's slot with no change to the top's floorplan or wiring. Its
-sign-off holds the pins, pin order and outline to variant b's base layout.
+sign-off holds the pins, pin order and outline to variant b's final layout.
 The supplies, resets, scan chain clocks and spare-cell mix are those of
-variant b, and the registers are variant b's release 1.4 map with
-``CTRL.SINGLE`` (Pingtung-DDC interface, section Derivative C). Its scan
-chain lengths and spare listing come from its own layout, in
+variant b, and the registers are variant b's map with ``CTRL.SINGLE``
+(Pingtung-DDC interface, section Derivative C). C's own layout has variant
+b's chain lengths and polarities, and its 664 spares, none of them taken,
+stand in 47 clusters at variant b's centres except cluster 1 of the control
+column, which is at (21, 18). No placed cell lies more than 15.2 um from a
+cluster. The chains and the spare listing are written to
 ``build/c/backend/scan_chains.txt`` and ``build/c/flow/spares.tsv``.
 
 ``clk`` runs at 0.800 ns, and ``pclk`` stays at 10 ns (any frequency from 10
@@ -416,9 +402,9 @@ period:
 
 Note that ``out_ready`` has no port register, so its 373 ps must also hold
 the stream logic that acts on it in the same cycle. The ADC, stream and
-trigger port registers are clocked within 40 ps of the mean ``clk`` arrival
-at every corner, and the Liberty models count from the clock pin as in
-variant b.
+trigger port registers are clocked within 21.3 ps of the mean ``clk``
+arrival at every corner, inside C's limit of 40 ps, and the Liberty models
+count from the clock pin as in variant b.
 
 The macros are charged for the faster clock, which raises the grid's load:
 
@@ -440,55 +426,43 @@ writes the same views as for variant b (GDS, LEF abstract, Liberty models at
 SS and FF, netlist, SPEF at SS and FF, and the SDC of both modes) into
 ``build/c/handoff``. The SDC files are C's own, at 800 ps.
 
-Release 1.6 gates each of C's 14 macro clock pins by the register that
-drives the macro's enable pin, inside the memory wrappers, and shrinks the
-clock tree's leaf buffers. Nothing at C's ports, pins, pin order, registers
-or behavior changes, and in shift mode every macro is clocked at every edge
-as before, so a top that took release 1.5 takes release 1.6 unchanged. The
-top's power budget for C falls from 95.7 to 62.6 mW on the workload. The
-saving rests on the kit's macro views, which charge every clock edge alike:
-with compiled SRAMs that gate their own clocks it would be smaller. The
-planned macro charges above are kept as they were and still load the grid.
-
-C's figures come from run g7, whose layout ``make signoff VARIANT=c``
-rebuilt at the release commit (run release-c3); release 1.5's come from
-run c-6 and its release run release-c1.
+C gates each of its 14 macro clock pins by the register that drives the
+macro's enable pin, inside the memory wrappers, and its clock tree has
+smaller leaf buffers than variant b's. Nothing at C's ports, pins or
+registers shows the gates, and in shift mode every macro is clocked at every
+edge. Ungated, the 14 pins would draw 47.1 mW at 1.25 GHz (14 x 3.36 mW by
+the Liberty). Gated, they draw 16.4 mW on the workload. The saving rests on
+the kit's macro views, which charge every clock edge alike, so with compiled
+SRAMs that gate their own clocks it would be smaller. The planned macro
+charges above do not fall with the gates and still load the grid.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Variant b, release 1.4 (run release-b4)
-     - Derivative C, release 1.5 (runs c-6 and release-c1)
-     - Derivative C, release 1.6 (run g7)
+     - Variant b (run status-b1)
+     - Derivative C (run status-c1)
    * - Setup at SS, func
-     - +30.8 ps
-     - +17.3 ps
-     - +19.0 ps
+     - +13.6 ps
+     - +19.1 ps
    * - Hold at FF, func
-     - +6.4 ps
-     - +7.7 ps
-     - +4.8 ps
+     - +6.8 ps
+     - +8.2 ps
    * - Power on the workload
-     - 86.6 mW
-     - 95.7 mW
-     - 62.6 mW
+     - 86.4 mW
+     - 62.4 mW
    * - of it, the 14 macro clock pins
      - 42.4 mW (14 x 3.03 mW by the Liberty at 1.125 GHz)
-     - 47.1 mW
      - 16.4 mW
    * - Static IR drop, VDD and VSS
      - 1.91%, 1.96%
-     - 2.12%, 2.18%
-     - 1.24%, 1.11%
+     - 1.27%, 1.13%
    * - Vt mix, SLVT and RVT
-     - 3.4%, 92.0%
-     - 3.3%, 87.9%
-     - 3.6%, 87.7%
+     - 3.6%, 91.5%
+     - 3.6%, 87.8%
    * - Standard-cell leakage at TT, before and after Vt recovery
-     - 0.0507 mW, 0.0333 mW (run release-b3, the same base layout)
-     - 0.0611 mW, 0.0257 mW
-     - 0.0480 mW, 0.0250 mW
+     - 0.0473 mW, 0.0333 mW
+     - 0.0482 mW, 0.0255 mW
 
 Estimates
 ---------
