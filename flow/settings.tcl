@@ -153,5 +153,6 @@ set spare_gates {
 set spare_flop SDFHx1
 set spare_tie TIELOx1
 
-# Derivative C's own settings, which no other variant reads
-if {$variant eq "c"} { source [file join [file dirname [info script]] settings_c.tcl] }
+# The variant's own settings, which no other variant reads
+set variant_settings [file join [file dirname [info script]] settings_$variant.tcl]
+if {[file exists $variant_settings]} { source $variant_settings }
