@@ -83,3 +83,4 @@ status-b1,3fab4ba,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"status mend, vari
 status-c1,3fab4ba,sign-off (whole),19.1,0,8.2,0,0,7359.5,56.4,"status mend, derivative C laid out anew: all pass but lock (D's limits then missing); power 62.45 mW; hold buffers after groute 1,916 (functional 1,196); vt floor PASS +3.08 ps"
 status-a2,3fab4ba,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"the same layout with --record: SIGNOFF OPEN 27 passed, outline goal open; runs/signoff.csv renewed for a"
 status-b2,3fab4ba,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"the same layout with --record: SIGNOFF PASS 28 passed; runs/signoff.csv renewed for b"
+status-b3,957fae3,sign-off (whole),30.8,0,8.3,0,0,7360.4,56.4,"variant b laid out again with its trigger port register drawn within 12 um of trig_out, signed off with --record: SIGNOFF PASS 28 passed; runs/signoff.csv renewed for b; vt floor PASS +12.98 ps"

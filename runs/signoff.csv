@@ -16,19 +16,19 @@ pingtung_ddc-a,timed_endpoints,35304
 pingtung_ddc-a,wire_length_um,336736
 pingtung_ddc-b,bench_adc_samples_per_cycle,4
 pingtung_ddc-b,bench_trigger_latency_cycles,7
-pingtung_ddc-b,cell_area_um2,7287.78
+pingtung_ddc-b,cell_area_um2,7360.42
 pingtung_ddc-b,core_area_um2,20701.3
 pingtung_ddc-b,die_area_um2,22418.2
 pingtung_ddc-b,excepted_endpoints,1876
 pingtung_ddc-b,exceptions,16
-pingtung_ddc-b,hold_slack_ns,0.006793
+pingtung_ddc-b,hold_slack_ns,0.008295
 pingtung_ddc-b,max_delays_ns,0.889
 pingtung_ddc-b,period_ns,0.889
-pingtung_ddc-b,power_mw,86.3942
-pingtung_ddc-b,setup_slack_ns,0.013619
+pingtung_ddc-b,power_mw,86.7389
+pingtung_ddc-b,setup_slack_ns,0.030778
 pingtung_ddc-b,synth_cells,42449
 pingtung_ddc-b,timed_endpoints,35438
-pingtung_ddc-b,wire_length_um,303677
+pingtung_ddc-b,wire_length_um,305418
 pingtung_ddc-b-eco-single,bench_adc_samples_per_cycle,4
 pingtung_ddc-b-eco-single,bench_trigger_latency_cycles,7
 pingtung_ddc-b-eco-single,cell_area_um2,7306.1

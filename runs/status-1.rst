@@ -178,3 +178,54 @@ stands +2.19 ps over its floor, in b +0.26 ps (an output register of the
 stream that was at 15.38 ps before recovery and 15.65 ps after), in C
 +3.08 ps. The stage's agreement with sign-off, and so its guard, was not
 measured again on these layouts.
+
+Variant b, the trigger's port register
+--------------------------------------
+
+CI's floorplan check failed on run status-b1's placement (run release-b7):
+the trigger's port register stood 17.4 um from ``trig_out``, over the 15 um
+limit. Variant b now draws it and the inverter after it within 12 um of the
+pin once the chains are stitched, as derivative C does, from
+``flow/settings_b.tcl`` (commit 957fae3; both moved 5.44 um). Run status-b3
+is the layout built again with it, and its sign-off with ``--record``, which
+renewed b's figures in ``runs/signoff.csv``: SIGNOFF PASS, 28 passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - status-b1
+     - status-b3
+   * - Setup at SS, func / shift; before Vt recovery
+     - +13.6 / +359.9 ps; +13.4 ps
+     - +30.8 / +373.7 ps; +31.9 ps
+   * - Hold at FF
+     - +6.8 ps
+     - +8.3 ps
+   * - Power on the workload
+     - 86.4 mW
+     - 86.7 mW
+   * - IR drop, VDD / VSS
+     - 1.91% / 1.96%
+     - 1.92% / 1.96%
+   * - Placed cells; utilization placed, final
+     - 46,479; 54.51%, 56.03%
+     - 46,753; 54.54%, 56.38%
+   * - Vt mix, SLVT / RVT; leakage before and after recovery
+     - 3.6% / 91.5%; 0.0473 / 0.0333 mW
+     - 4.0% / 92.6%; 0.0824 / 0.0358 mW
+   * - Clock skew, insertion at SS; port registers
+     - 34.6 ps, 242.8 ps; 16.0 ps
+     - 43.2 ps, 254.5 ps; 16.3 ps
+   * - Hold buffers after global route: macro, functional, shift
+     - 314, 587, 394
+     - 394, 694, 419 (1,507)
+   * - Farthest cell from a spare cluster
+     - 15.3 um
+     - 15.4 um
+   * - Vt floor, closest endpoint over its floor
+     - +0.26 ps
+     - +12.98 ps
+
+The floorplan check passes on the new placement (12.0 um), and every other
+project check on the new layout passed.
