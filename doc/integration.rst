@@ -21,7 +21,7 @@ software that must work on both variants finds the bit by writing it while
 in section Derivative C.
 
 The figures below come from the layouts of release 1.7, which were built with
-the flow of commit 3fab4ba: run status-a1 for variant a, status-b1 for
+the flow of commit 957fae3: run status-a1 for variant a, status-b3 for
 variant b and status-c1 for derivative C, unless a sentence names another
 run. The final DEFs of variants a and b are held by hash in
 ``flow/release.sha256``. Release 1.7 changes no port, pin, register field,
@@ -163,21 +163,21 @@ are asynchronous. Each enters through its own pin and drives its own tree.
      - 152.0 ps (146.6 to 159.9 ps)
      - root at the ``clk`` pin, balanced to every register and macro
    * - ``clk``, variant b
-     - 242.8 ps (225.5 to 260.1 ps)
-     - 143.1 ps (134.8 to 156.2 ps)
+     - 254.5 ps (238.3 to 281.5 ps)
+     - 149.6 ps (139.7 to 165.5 ps)
      - root at the ``clk`` pin, balanced to every register; macros earlier
    * - ``pclk``, variant a
      - 170.3 ps (159.1 to 179.3 ps)
      - 103.5 ps (100.0 to 109.0 ps)
      - control column only
    * - ``pclk``, variant b
-     - 153.7 ps (138.5 to 162.6 ps)
-     - 87.4 ps (81.9 to 92.2 ps)
+     - 165.7 ps (160.5 to 170.7 ps)
+     - 94.7 ps (91.3 to 98.9 ps)
      - control column only
 
-In variant b the macros' clock pins are clocked 42 to 52 ps before the
-registers' mean at SS and 18 to 31 ps before it at FF, which shortens the
-hold repair at their inputs. After global route, the repair has placed 314
+In variant b the macros' clock pins are clocked 34 to 54 ps before the
+registers' mean at SS and 17 to 29 ps before it at FF, which shortens the
+hold repair at their inputs. After global route, the repair has placed 394
 hold buffers on paths into macro inputs in variant b and 1,090 in variant a.
 The clock figures come from ``make clock-report-final``, and variant b's
 include its 53 spare flops. The hold buffers are counted by
@@ -288,7 +288,7 @@ specification, section Spare cells). Every cluster holds a tie cell, two
 inverters, two buffers, one each of NAND2, NOR2, AND2, OR2, XOR2, XNOR2,
 AOI22 and OAI22, and a scan flop on ``clk``, all RVT. The control column's
 clusters also hold a scan flop on ``pclk``. No placed cell lies more than
-15.3 um from a cluster. Variant b's single-shot trigger is synthesized with
+15.4 um from a cluster. Variant b's single-shot trigger is synthesized with
 the rest of the design, so none of the 664 spares is taken. Variant a has no
 spares.
 
@@ -345,8 +345,9 @@ FF, and the SDC of both modes into ``build/VARIANT/handoff``. Each Liberty
 model is written in a session with only its own corner loaded, from
 constraints without driving cells, so that you set your own drivers, and
 each is read back at the top's view and compared, port path by port path,
-with flat timing of the same layout (run handoff-r13: within 2.11 ps in
-variant a and 1.70 ps in variant b). The SDC files source the sign-off
+with flat timing of the same layout (runs release-a10 and release-b8:
+within 1.21 ps in variant a and 1.90 ps in variant b, and 1.98 ps in
+derivative C in run release-c5). The SDC files source the sign-off
 command's procedure for the mean clock arrival, from which every port budget
 counts.
 
@@ -440,28 +441,28 @@ charges above do not fall with the gates and still load the grid.
    :header-rows: 1
 
    * - Figure
-     - Variant b (run status-b1)
+     - Variant b (run status-b3)
      - Derivative C (run status-c1)
    * - Setup at SS, func
-     - +13.6 ps
+     - +30.8 ps
      - +19.1 ps
    * - Hold at FF, func
-     - +6.8 ps
+     - +8.3 ps
      - +8.2 ps
    * - Power on the workload
-     - 86.4 mW
+     - 86.7 mW
      - 62.4 mW
    * - of it, the 14 macro clock pins
      - 42.4 mW (14 x 3.03 mW by the Liberty at 1.125 GHz)
      - 16.4 mW
    * - Static IR drop, VDD and VSS
-     - 1.91%, 1.96%
+     - 1.92%, 1.96%
      - 1.27%, 1.13%
    * - Vt mix, SLVT and RVT
-     - 3.6%, 91.5%
+     - 4.0%, 92.6%
      - 3.6%, 87.8%
    * - Standard-cell leakage at TT, before and after Vt recovery
-     - 0.0473 mW, 0.0333 mW
+     - 0.0824 mW, 0.0358 mW
      - 0.0482 mW, 0.0255 mW
 
 Estimates

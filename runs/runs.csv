@@ -84,3 +84,9 @@ status-c1,3fab4ba,sign-off (whole),19.1,0,8.2,0,0,7359.5,56.4,"status mend, deri
 status-a2,3fab4ba,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"the same layout with --record: SIGNOFF OPEN 27 passed, outline goal open; runs/signoff.csv renewed for a"
 status-b2,3fab4ba,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"the same layout with --record: SIGNOFF PASS 28 passed; runs/signoff.csv renewed for b"
 status-b3,957fae3,sign-off (whole),30.8,0,8.3,0,0,7360.4,56.4,"variant b laid out again with its trigger port register drawn within 12 um of trig_out, signed off with --record: SIGNOFF PASS 28 passed; runs/signoff.csv renewed for b; vt floor PASS +12.98 ps"
+release-a9,3d3551a,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"release 1.7 candidate, variant a, clean clone: SIGNOFF OPEN 28 passed, outline goal open; utilization fails as listed; final DEF = run status-a1's"
+release-b7,3d3551a,sign-off (whole),13.6,0,6.8,0,0,7287.8,56.0,"release 1.7 candidate, variant b, clean clone: SIGNOFF PASS 29, every step passed; superseded, CI's floorplan check failed on its placement (trig_out register 17.4 um)"
+release-c4,3fab4ba,sign-off (whole),19.1,0,8.2,0,0,7359.5,56.4,"release 1.7 candidate, derivative C, clean clone: SIGNOFF PASS 30, every step passed; base-b held b's status-b1 layout"
+release-a10,99831a6,sign-off (whole),20.0,0,7.5,0,0,7270.7,31.5,"release 1.7, variant a, clean clone: SIGNOFF OPEN 28 passed, outline goal open; utilization fails as listed; final DEF = run status-a1's"
+release-c5,99831a6,sign-off (whole),19.1,0,8.2,0,0,7359.5,56.4,"release 1.7, derivative C, clean clone: SIGNOFF PASS 30, every step passed, power 62.45 mW; base-b held b's status-b3 layout; final DEF = run status-c1's; CI at ffc994f 15 passed"
+release-b8,ffc994f,sign-off (whole),30.8,0,8.3,0,0,7360.4,56.4,"release 1.7, variant b, clean clone: SIGNOFF PASS 29, every step passed; final DEF = run status-b3's; CI at ffc994f 15 passed, 0 failed, 1349 s"
