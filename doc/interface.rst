@@ -357,12 +357,11 @@ seven if ``rst_n`` is asserted while it waits.
 reset. Their value is undefined until you write or load them. The ``clk``
 side values of ``STATUS``, ``RECORD_COUNT``, ``TRIG_INDEX`` and ``OVERFLOW``
 clear when the data path is enabled and hold while it is disabled, so you can
-read them after you stop it. The ``clk`` side values of ``STATUS``,
-``RECORD_COUNT`` and ``TRIG_INDEX`` always describe the same samples, also
-when a read or a stop falls in the cycle of a trigger decision. A reset of
-``rst_n`` clears them, and a reset of
-``presetn`` alone leaves them as they are. ``STATUS.ARMED`` reads 0 after a
-reset of ``rst_n`` until the first enable.
+read them after you stop it. A reset of ``rst_n`` clears all four, and a
+reset of ``presetn`` alone leaves them as they are. ``STATUS.ARMED`` reads 0
+after a reset of ``rst_n`` until the first enable. The ``clk`` side values of
+``STATUS``, ``RECORD_COUNT`` and ``TRIG_INDEX`` always describe the same
+samples, also when a read or a stop falls in the cycle of a trigger decision.
 
 Configuration and enable
 ------------------------

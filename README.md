@@ -84,32 +84,10 @@ neither is given.
 
 ### Changes since release 1.6
 
-- `STATUS.ARMED` is a copy of the arm state that changes at the edge at
-  which the record takes the same sample, so `STATUS`, `RECORD_COUNT` and
-  `TRIG_INDEX` always describe the same samples, also when a read or a stop
-  falls in the cycle of a trigger decision. `STATE.DRAINED` is read only
-  with the synchronized `RUNNING` at 0, so the two never read 1 together.
-  Both are in `patches/status/rtl.patch`, which every variant applies.
-- New tests, each seen to fail without the mend: `status_firing` and
-  `status_stop` in the bench, a rule on every `STATUS` read, and
-  `tests/state_skew_tb.sv` (`make state-skew`), which restarts the data path
-  600 times with one flag's path to its synchronizer 300 ps late, in CI and
-  in `make signoff` (run record status-1).
-- Variant b draws its trigger's port register and the inverter after it
-  within 12 um of `trig_out` once the chains are stitched, as C does, from
-  settings of its own (`flow/settings_b.tcl`, run status-b3).
-- Every variant builds from a patched copy of the locked sources, and each
-  was laid out from it (runs status-a1, status-b3 and status-c1; variant
-  b's first layout, status-b1, failed CI's floorplan check).
-  Variant b now synthesizes its single-shot trigger in place of the
-  metal-only ECO on release 1.3's layout; CI and `flow/release.sha256` hold
-  the new netlists and layouts of a and b.
-- The interface document and the specification close nine places that left
-  a reader to guess (reads of `COEF_WRITE` and `COEF_READ`, what each reset
-  does to the status, when a `CTRL` write takes effect, which samples near a
-  stop reach the trigger, the bubble rule, `STATE` during a reset of `rst_n`,
-  the access after `presetn` rises, the bound of six `pclk` cycles on a
-  clk side access, and the halfband coefficients as integers).
+In every variant `STATUS`, `RECORD_COUNT` and `TRIG_INDEX` now always
+describe the same samples, and `STATE.DRAINED` never reads 1 while
+`STATE.RUNNING` does (doc/interface.rst, section Registers). Each variant has
+a new layout.
 
 ## Targets and results
 
@@ -268,12 +246,9 @@ Open:
   DRAINED mask removed, which only a skew shows and which `make state-skew`
   catches (run record status-1). No draw of the sign-off command held a
   mutant of the new logic, so they were applied by hand.
-- C's new layout took more hold buffers (1,916 after global route against
-  1,227, functional 1,196 against 532) for one more register and a gate,
-  and variant b's first new layout left its trigger port register 17.4 um
-  from `trig_out`, which CI's floorplan check failed (run release-b7). Both
-  layouts are as sensitive to a small netlist change as C's runs g5 to g7
-  showed.
+- C's layout takes 1,916 hold buffers after global route, against 1,227 in
+  release 1.6's (functional 1,196 against 532), for one more register and a
+  gate. The layouts are sensitive to small netlist changes (runs g5 to g7).
 - The Vt stage's guard over its floor was measured on earlier layouts (runs
   vt-floor-r13 and agreement-c16), and the stage's agreement with sign-off
   was not measured again on these; the floor itself was checked on each.
@@ -349,12 +324,8 @@ SIGNOFF OPEN pingtung_ddc-a (not signed off): 28 passed; open: goals; not applic
 signoff: NOT SIGNED OFF, 2 of 13 steps did not pass
 ```
 
-Earlier candidates of this release: run release-c4 (commit 3fab4ba) signed
-off the same C layout, and run release-a9 (commit 3d3551a) the same a
-layout. Run release-b7 (commit 3d3551a) signed off variant b's first new
-layout, status-b1, with every step passing, but CI's floorplan check then
-failed on it, because the trigger's port register stood 17.4 um from
-`trig_out` (runs/release-b7.rst).
+The records of this release's earlier candidate runs (release-a9, release-b7
+and release-c4) are in `runs/`.
 
 Pending (`signoff/pending`):
 
@@ -363,9 +334,7 @@ Pending (`signoff/pending`):
 | `pingtung_ddc-a:goals:die_area_um2` | 39,214 um2 against at most 22,800 | variant a's 84 um coefficient macro must stand upright (runs pin-access, route-3 to route-5) |
 | `utilization-a` (the project's check) | 30.5% placed against 53% | the same |
 
-Variants b and c have no pending row. The row `eco-drc-b` of releases 1.4
-to 1.6 is gone, since no release step builds the metal-only ECO any more.
-The project holds no `tb/pending`, which the sign-off command reads as an
+Variants b and c have no pending row. The project holds no `tb/pending`, which the sign-off command reads as an
 empty list.
 
 ## Earlier releases
